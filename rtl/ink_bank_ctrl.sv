@@ -16,6 +16,7 @@ module ink_bank_ctrl
   input  logic [BANKS-1:0] scan_resv,
   input  logic             defer_resv,
   input  defer_wr_t        merge_defer [BANKS],
+  input  logic [BANKS-1:0] merge_write,
   input  scan_req_t        scan_defer_req,
   output logic             defer_rdata_valid,
   output logic [63:0]      defer_rdata,
@@ -208,7 +209,10 @@ module ink_bank_ctrl
   logic request_load;
   logic request_clk;
 
-  assign request_load = clear_active | lane_write | scan_defer_req.valid;
+  // The gate opens in every merge write cycle, deferring or not: the defer
+  // decision comes from the read data late in the cycle, and a load without
+  // a request leaves the registers unused (defer_men is 0).
+  assign request_load = clear_active | (|merge_write) | scan_defer_req.valid;
 
   ink_clock_gate u_request_gate (
     .clk         (clk),

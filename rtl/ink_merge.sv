@@ -19,6 +19,7 @@ module ink_merge
   output logic [8:0]         rmw_addr,
   input  logic               rmw_gnt,
   output defer_wr_t          defer_wr,
+  output logic               write_slot,
 
   input  logic               clear_active,
   input  logic [8:0]         clear_addr,
@@ -131,6 +132,10 @@ module ink_merge
     return (index == SLOT_BITS'(QUEUE_DEPTH - 1)) ? '0 : index + 1'b1;
   endfunction
 
+  // A slot is written whenever a span completes a word at the tail, pushed or
+  // not: the enable then leaves out the lanes' coverage, which arrives late
+  // in the cycle, and an unpushed write lands in the free tail slot only
+  // (a_tail_free).
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_slot
     logic        slot_clk;
     logic [8:0]  addr_stored;
@@ -138,7 +143,7 @@ module ink_merge
 
     ink_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (word_push & (tail == SLOT_BITS'(i))),
+      .enable      (word_done & (tail == SLOT_BITS'(i))),
       .test_enable (scan_en),
       .gclk        (slot_clk)
     );
@@ -376,6 +381,9 @@ module ink_merge
   assign wb.phase    = PHASE_ONE;
   assign wb.phase_bm = start_mask;
 
+  // The write cycle itself comes from a register, for the bank control's
+  // clock gate enable
+  assign write_slot     = write_cycle;
   assign defer_wr.valid = write_cycle & any_defer;
   assign defer_wr.addr  = addr_q;
   assign defer_wr.data  = 64'(defer_set) << (16 * BANK);
@@ -389,6 +397,10 @@ module ink_merge
 
   a_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
     !(word_push && used == (SLOT_BITS + 1)'(QUEUE_DEPTH) && !write_cycle));
+
+  // Every completed word, pushed or not, finds the tail slot free
+  a_tail_free: assert property (@(posedge clk) disable iff (!rst_n)
+    !(word_done && used == (SLOT_BITS + 1)'(QUEUE_DEPTH) && !write_cycle));
 
   a_grant_waiting: assert property (@(posedge clk) disable iff (!rst_n)
     !(rmw_gnt && waiting == '0));

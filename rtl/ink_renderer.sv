@@ -285,6 +285,7 @@ module ink_renderer
   logic [8:0]             rmw_addr  [BANKS];
   logic [BANKS-1:0]       rmw_gnt;
   defer_wr_t              merge_defer [BANKS];
+  logic [BANKS-1:0]       merge_write;
   logic                   clear_active;
   logic [8:0]             clear_addr;
   logic [BANKS-1:0]       scan_resv;
@@ -314,6 +315,7 @@ module ink_renderer
       .rmw_addr     (rmw_addr[bank]),
       .rmw_gnt      (rmw_gnt[bank]),
       .defer_wr     (merge_defer[bank]),
+      .write_slot   (merge_write[bank]),
       .clear_active (clear_active),
       .clear_addr   (clear_addr),
       .scan_req     (slice_req[bank]),
@@ -366,6 +368,7 @@ module ink_renderer
     .scan_resv         (scan_resv),
     .defer_resv        (defer_resv),
     .merge_defer       (merge_defer),
+    .merge_write       (merge_write),
     .scan_defer_req    (defer_scan_req),
     .defer_rdata_valid (defer_rdata_valid),
     .defer_rdata       (defer_rdata),

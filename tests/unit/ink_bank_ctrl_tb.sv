@@ -23,6 +23,7 @@ module ink_bank_ctrl_tb;
   logic [BANKS-1:0] scan_resv;
   logic             defer_resv;
   defer_wr_t        merge_defer [BANKS];
+  logic [BANKS-1:0] merge_write;
   scan_req_t        scan_defer_req;
   logic             defer_rdata_valid;
   logic [63:0]      defer_rdata;
@@ -48,6 +49,7 @@ module ink_bank_ctrl_tb;
     .scan_resv         (scan_resv),
     .defer_resv        (defer_resv),
     .merge_defer       (merge_defer),
+    .merge_write       (merge_write),
     .scan_defer_req    (scan_defer_req),
     .defer_rdata_valid (defer_rdata_valid),
     .defer_rdata       (defer_rdata),
@@ -340,6 +342,8 @@ module ink_bank_ctrl_tb;
           merge_defer[b].valid = ($urandom_range(0, 99) < 80);
           merge_defer[b].addr  = granted_addr[b].pop_front();
         end
+        // The write cycle of the merge, with or without a defer write
+        merge_write[b] = merge_defer[b].valid | ($urandom_range(0, 99) < 10);
       end
 
       // Scan engine model, silent from the first cycle it sees suspend

@@ -29,6 +29,7 @@ module ink_merge_tb;
   logic [8:0]         rmw_addr    [BANKS];
   logic [BANKS-1:0]   rmw_gnt;
   defer_wr_t          merge_defer [BANKS];
+  logic [BANKS-1:0]   merge_write;
   logic               clear_active;
   logic [8:0]         clear_addr;
   logic [BANKS-1:0]   scan_resv;
@@ -63,6 +64,7 @@ module ink_merge_tb;
       .rmw_addr     (rmw_addr[b]),
       .rmw_gnt      (rmw_gnt[b]),
       .defer_wr     (merge_defer[b]),
+      .write_slot   (merge_write[b]),
       .clear_active (clear_active),
       .clear_addr   (clear_addr),
       .scan_req     (slice_req[b]),
@@ -86,6 +88,7 @@ module ink_merge_tb;
     .scan_resv         (scan_resv),
     .defer_resv        (defer_resv),
     .merge_defer       (merge_defer),
+    .merge_write       (merge_write),
     .scan_defer_req    (defer_scan_req),
     .defer_rdata_valid (defer_rdata_valid),
     .defer_rdata       (defer_rdata),
