@@ -28,10 +28,11 @@ endif
 
 # settings.tcl enters each hash only through the sections its stage reads
 SDC    := $(wildcard constraints/*.sdc)
-COMMON := flow/load.tcl $(SDC)
+COMMON := flow/load.tcl $(SDC) flow/scan_free.sdc
 
-# Scan chains are stitched after global placement once SCAN_STITCH = 1
-SCAN_STITCH ?= 0
+# Scan chains are stitched after global placement; SCAN_STITCH = 0 leaves
+# them open (the trial netlist's flow)
+SCAN_STITCH ?= 1
 ifeq ($(SCAN_STITCH),1)
 PLACE_INPUT := $(BUILD)/3_2_scan_stitch.odb
 else
@@ -40,7 +41,7 @@ endif
 export FLOW_PLACE_INPUT := $(basename $(notdir $(PLACE_INPUT)))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place report picture cts global-route route final gds \
+.PHONY: all synth floorplan place report picture cts global-route route eco final gds \
         final-report views signoff-build ci-flow check-floorplan clean-flow FORCE
 
 all: report picture
@@ -81,7 +82,7 @@ $(BUILD)/3_1_global_place.sha: $(BUILD)/2_floorplan.odb FORCE
 $(BUILD)/3_2_scan_stitch.sha: $(BUILD)/3_1_global_place.odb FORCE
 	$(call stage_hash,$< flow/scan_stitch.tcl $(COMMON),Scan)
 $(BUILD)/3_place.sha: $(PLACE_INPUT) FORCE
-	$(call stage_hash,$< flow/detail_place.tcl $(COMMON),Placement)
+	$(call stage_hash,$< flow/detail_place.tcl $(COMMON),Placement$(comma)Design repair)
 $(BUILD)/3_place_report.sha: $(BUILD)/3_place.odb FORCE
 	$(call stage_hash,$< flow/report.tcl $(COMMON),)
 $(BUILD)/3_place_picture.sha: $(BUILD)/3_place.def FORCE
@@ -91,14 +92,18 @@ $(BUILD)/4_1_cts_tree.sha: $(BUILD)/3_place.odb FORCE
 $(BUILD)/4_1_cts.sha: $(BUILD)/4_1_cts_tree.odb FORCE
 	$(call stage_hash,$< flow/cts_sram.tcl flow/clock_advance.tcl $(COMMON),Clock tree)
 $(BUILD)/4_cts.sha: $(BUILD)/4_1_cts.odb FORCE
-	$(call stage_hash,$< flow/cts_repair.tcl $(COMMON),Timing repair)
+	$(call stage_hash,$< flow/cts_repair.tcl $(COMMON),Timing repair$(comma)Design repair)
 $(BUILD)/5_1_global_route.sha: $(BUILD)/4_cts.odb FORCE
-	$(call stage_hash,$< flow/global_route.tcl $(COMMON),Global route$(comma)Timing repair$(comma)Clock tree)
+	$(call stage_hash,$< flow/global_route.tcl $(COMMON),Global route$(comma)Timing repair$(comma)Clock tree$(comma)Design repair)
 $(BUILD)/5_route.sha: $(BUILD)/5_1_global_route.odb FORCE
 	$(call stage_hash,$< flow/detail_route.tcl $(COMMON),Detailed route$(comma)Fill)
 $(BUILD)/5_antenna.sha: $(BUILD)/5_route.odb FORCE
 	$(call stage_hash,$< flow/route_antenna.tcl $(COMMON),Global route$(comma)Detailed route$(comma)Fill$(comma)Timing repair)
-$(BUILD)/6_final.sha: $(BUILD)/5_antenna.odb FORCE
+$(BUILD)/5_4_eco_extract.sha: $(BUILD)/5_antenna.odb FORCE
+	$(call stage_hash,$< flow/eco_extract.tcl $(COMMON),Views)
+$(BUILD)/5_eco.sha: $(BUILD)/5_antenna.spef FORCE
+	$(call stage_hash,$< $(BUILD)/5_antenna.odb flow/eco.tcl $(COMMON),ECO$(comma)Global route$(comma)Detailed route$(comma)Fill$(comma)Design repair)
+$(BUILD)/6_final.sha: $(BUILD)/5_eco.odb FORCE
 	$(call stage_hash,$< flow/final.tcl $(COMMON),)
 $(BUILD)/6_final_gds.sha: $(BUILD)/6_final.def FORCE
 	$(call stage_hash,$< flow/gds.py,)
@@ -163,6 +168,13 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.sha
 $(BUILD)/5_antenna.odb: $(BUILD)/5_antenna.sha
 	@$(call RUN,5_3_antenna,$(OPENROAD) flow/route_antenna.tcl)
 
+$(BUILD)/5_antenna.spef: $(BUILD)/5_4_eco_extract.sha
+	@$(call RUN,5_4_eco_extract,$(OPENROAD) flow/eco_extract.tcl)
+
+$(BUILD)/5_eco.odb: $(BUILD)/5_eco.sha
+	@$(call RUN,5_4_eco,$(OPENROAD) flow/eco.tcl)
+	@cat $(BUILD)/5_4_eco_before.rpt
+
 $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/6_final.sha
 	@$(call RUN,6_1_final,$(OPENROAD) flow/final.tcl)
 
@@ -190,6 +202,7 @@ picture:      $(BUILD)/3_place.png
 cts:          $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_1_global_route.odb
 route:        $(BUILD)/5_route.odb
+eco:          $(BUILD)/5_eco.odb
 final:        $(BUILD)/6_final.odb
 gds:          $(BUILD)/6_final.gds
 final-report: $(BUILD)/6_final_timing.rpt $(BUILD)/6_final.png

@@ -87,10 +87,13 @@ set_input_delay {*}$tck_clock  -min 0.0 [get_ports trst_n]
 
 # Each reset is asserted asynchronously and released through its domain's
 # synchronizer, so the pin is bounded to one period of its domain and has no
-# hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-set_max_delay $pen_period  -ignore_clock_latency -from [get_ports pen_rst_n]
-set_max_delay $tck_period  -ignore_clock_latency -from [get_ports trst_n]
+# hold check. The bound counts the clock's latency at both ends, as for
+# any input: the input delay is taken at the registers' mean clock
+# arrival (about 3.9 ns after the tree), and with the latency ignored at
+# the synchronizer the release kept 0.19 ns of the period for the wire.
+set_max_delay $core_period -from [get_ports core_rst_n]
+set_max_delay $pen_period  -from [get_ports pen_rst_n]
+set_max_delay $tck_period  -from [get_ports trst_n]
 set_false_path -hold -from $reset_ports
 
 # ============================================================================

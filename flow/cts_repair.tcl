@@ -20,7 +20,7 @@ set_dont_use [get_lib_cells -quiet $dont_use]
 estimate_parasitics -placement
 report_corner_figures $build_dir/4_cts_before_repair.rpt
 
-repair_design
+repair_design_all
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # ============================================================================
@@ -48,7 +48,7 @@ foreach gate [get_cells -filter "ref_name == $clock_gate_master"] {
   for {set index 0} {$index < $count} {incr index} {
     set name  clock_gate_skew_$delays
     set net   [odb::dbNet_create $block $name]
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_cell] $name]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_cell] ${name}_cell]
     [$delay findITerm A] connect [$clock getNet]
     $clock disconnect
     $clock connect $net
@@ -61,6 +61,35 @@ foreach gate [get_cells -filter "ref_name == $clock_gate_master"] {
 }
 puts "clock gates given delay cells: $skewed, cells: $delays"
 if {$skewed} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
+
+# ============================================================================
+# Clock gate enables
+# ============================================================================
+
+# A gate whose enable still misses after its delay cells sits beside its
+# registers, often far from the logic that drives the enable: a merge
+# slot gate's enable came from a nor3_1 over 0.12 pF and 2.4 ns of slew,
+# which the setup repair left alone (RSZ-0075). Such an enable gets a
+# strong buffer beside its driver.
+set buffered 0
+foreach gate [get_cells -filter "ref_name == $clock_gate_master"] {
+  set pin [get_pins [get_full_name $gate]/GATE]
+  set paths [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths] || [get_property [lindex $paths 0] slack] >= 0} continue
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+  insert_buffer -buffer_cell $clock_gate_enable_buffer -load_pins [list $pin] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clock_gate_enable_$buffered -net_name clock_gate_enable_net_$buffered
+  incr buffered
+}
+puts "clock gate enables given a buffer: $buffered"
+if {$buffered} {
   detailed_placement
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -64,7 +64,7 @@ proc buffer_long_net {net} {
       set y [expr {$y0 + round(($along - abs($x1 - $x0)) * ($y1 > $y0 ? 1 : -1))}]
     }
     set name [$net getName]_repeater_$index
-    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ${name}_cell]
     set output [odb::dbNet_create $block $name]
     [$repeater findITerm A] connect $previous
     [$repeater findITerm X] connect $output
@@ -76,7 +76,7 @@ proc buffer_long_net {net} {
   return $count
 }
 
-set feed [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] sram_clk_feed]
+set feed [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] sram_clk_feed_cell]
 set feed_net [odb::dbNet_create $block sram_clk_feed]
 [$sram_root findITerm A] disconnect
 [$sram_root findITerm A] connect $feed_net
@@ -98,13 +98,37 @@ set neighbours [find_neighbours $srams]
 set_propagated_clock [all_clocks]
 set_clock_latency 0 [get_pins -of_objects $srams -filter "lib_pin_name == A_CLK"]
 
+# ============================================================================
+# Clock pin slew
+# ============================================================================
+
+# The tree builder left leaf nets that reach a sink far from its buffer
+# (an SRAM pin 1 mm away, a gated register 900 um away). Sign-off bounds
+# clock pin slew at 150 ps at the typical corner. A pin over the limit at
+# the slow corner gets a buffer beside it.
+estimate_parasitics -placement
+set pin_buffers 0
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_CLK]] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= $clock_pin_slew} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -buffer_cell $clock_pin_buffer -load_pins [list $pin] -location [list $x $y] \
+    -buffer_name clock_pin_buffer_$pin_buffers -net_name clock_pin_net_$pin_buffers
+  puts [format "clock pin buffer %d: %s, %.3f ns" $pin_buffers [get_full_name $pin] $slew]
+  incr pin_buffers
+}
+puts "clock pins given a buffer: $pin_buffers"
+
 # A delay cell goes between the port and whichever root arrives too early,
 # the SRAM feed or every other load of core_clk. Each one moves the advance
 # by about one cell delay, so the loop ends within a few steps.
 proc insert_delay {name loads} {
   global block core_net root_x root_y clock_delay_cell
   set net [odb::dbNet_create $block $name]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_cell] $name]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_cell] ${name}_cell]
   [$cell findITerm A] connect $core_net
   [$cell findITerm X] connect $net
   foreach load $loads {
@@ -126,7 +150,7 @@ for {set step 0} {$step < $clock_delay_steps} {incr step} {
   foreach load [$core_net getITerms] {
     if {![$load isInputSignal]} continue
     set on_sram_side [string match clock_delay_sram_* [[$load getInst] getName]]
-    if {[[$load getInst] getName] eq "sram_clk_feed"} {
+    if {[[$load getInst] getName] eq "sram_clk_feed_cell"} {
       set on_sram_side 1
     }
     if {$on_sram_side == $late_sram} {

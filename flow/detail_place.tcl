@@ -14,14 +14,17 @@ set_dont_use [get_lib_cells -quiet $dont_use]
 # Repair and legalization
 # ============================================================================
 
-# Slew, capacitance and the fanout limit of 8 on every net but the ideal
-# clocks, so that placed timing is not read from unbuffered resets.
-# repair_design leaves a constant net alone, so the case analysis on
-# scan_en is lifted for it and its 9,000 loads get a buffer tree.
+# Every input and output port gets a buffer beside its pin. test_mode is
+# held by case analysis, which buffer_ports skips, so it is lifted here.
 estimate_parasitics -placement
-unset_case_analysis [get_ports $scan_enable_port]
-repair_design
-set_case_analysis 0 [get_ports $scan_enable_port]
+unset_case_analysis [get_ports test_mode]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports test_mode]
+
+# Slew, capacitance and the fanout limit of 8 on every net but the ideal
+# clocks, so that placed timing is not read from unbuffered resets. scan_en
+# is free in the flow's constraints, so its 9,000 loads get a buffer tree.
+repair_design_all
 detailed_placement
 
 # Sizing only where the legal placement misses. Legalizing after the sizing

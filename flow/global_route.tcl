@@ -38,7 +38,7 @@ foreach net [$block getNets] {
       incr y $load_y
     }
     set name clock_split_$split
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ${name}_cell]
     set output [odb::dbNet_create $block $name]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
@@ -77,7 +77,7 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 report_corner_figures $build_dir/5_1_before_repair.rpt
 
-repair_design
+repair_design_all
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement
@@ -90,6 +90,19 @@ global_route -congestion_iterations 100 -verbose \
 # ============================================================================
 
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+
+# The diodes load their nets after the last repair: in the run before this
+# one 301 pins broke the slew limit, most of them diodes on one net. Slew
+# and capacitance are repaired again, the design is routed again in full,
+# and the antenna repair takes what the new buffers changed.
+# Global-route parasitics stop here with EST-0104 (inconsistent state after
+# the diodes), so the slew repair reads placement estimates.
+estimate_parasitics -placement
+repair_design_all
+detailed_placement
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $build_dir/5_1_congestion_after_antennas.rpt
+repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_margin
 check_antennas -report_file $build_dir/5_1_antenna.rpt
 check_placement -verbose
 
@@ -97,10 +110,16 @@ check_placement -verbose
 # Timing at global route
 # ============================================================================
 
-estimate_parasitics -global_routing
+# After the antenna repair the global-route parasitics can stop with
+# EST-0104; the report then reads placement estimates and says so
+if {[catch {estimate_parasitics -global_routing} message]} {
+  puts "global-route parasitics unavailable ($message): timing below uses placement estimates"
+  estimate_parasitics -placement
+}
 report_corner_figures $build_dir/5_1_global_route_timing.rpt
 report_checks -path_delay max -scenes slow -format end -group_path_count 10 > $build_dir/5_1_global_route_paths.rpt
 report_checks -path_delay min -scenes fast -format end -group_path_count 10 >> $build_dir/5_1_global_route_paths.rpt
 report_checks -path_delay min -scenes slow -format end -group_path_count 10 >> $build_dir/5_1_global_route_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/5_1_electrical.rpt
 
 write_db $build_dir/5_1_global_route.odb

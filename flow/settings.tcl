@@ -39,8 +39,9 @@ set dont_use     {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # Timing
 # ============================================================================
 
-# Constraints read by every physical stage: the functional mode
-set flow_sdc         {constraints/func.sdc constraints/ink_renderer.sdc}
+# Constraints read by every physical stage: the functional mode, with
+# scan_en free so that the shift paths are repaired too
+set flow_sdc         {constraints/func.sdc constraints/ink_renderer.sdc flow/scan_free.sdc}
 
 # Until the tree is built, clocks are ideal with this slew, and the SRAM
 # clock pins get the advance that the tree will give them
@@ -161,10 +162,16 @@ set strap_tm1_spacing 6.0
 set strap_tm1_pitch   60.48
 set strap_tm1_offset  10.0
 
-set strap_m5_width    4.0
-set strap_m5_spacing  4.0
+# Each Metal5 strap lies midway between two rails (rails every 3.78 um from
+# the core's lower edge, offsets to the strap's centre), so that no rail's
+# via stack lands under a strap or within 0.48 um of one. A 4 um strap over
+# a rail put its stack's TopVia1 beside the strap's own (TV1.a, TV1.b) and
+# left 0.13 um to the next rail's stack (M5.b); the VSS and VDD straps of a
+# pair stand two rows apart.
+set strap_m5_width    2.2
+set strap_m5_spacing  5.36
 set strap_m5_pitch    45.36
-set strap_m5_offset   10.0
+set strap_m5_offset   13.23
 
 # Metal5 pairs over each SRAM, counted from its pin edge: one in the VDD!
 # band, the rest over VDDARRAY!
@@ -188,6 +195,20 @@ set tap_bar_gap       20.0
 set tap_bar_clearance 2.0
 
 # ============================================================================
+# Design repair
+# ============================================================================
+
+# test_mode is held at 0 by case analysis in the flow's constraints, and
+# repair_design leaves a constant net alone: its net to every SRAM wrapper
+# and reset synchronizer went unbuffered, with 9.9 ns of slew. Each repair
+# lifts the case analysis while it runs.
+proc repair_design_all {args} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# ============================================================================
 # Placement
 # ============================================================================
 
@@ -205,11 +226,17 @@ set clock_sink_cluster     8
 set clock_cluster_diameter 60.0
 set clock_buffer_distance  100.0
 
-# The SRAM tree: clock pins of a bank pair share a leaf buffer, and the
-# wire from the pin to the tree's root gets a repeater every 300 um
+# The SRAM tree: clock pins of a bank pair share a leaf buffer (a cluster
+# size of 1 gave two leaves for all eleven macros, 0.95 ns of slew), and the
+# wire from the pin to the tree's root gets a repeater every 300 um.
+# Every clock pin, SRAM or register, whose slew at the slow corner still
+# exceeds the limit below gets a buffer of its own beside it, so that the
+# pin net is short and an antenna diode lands on a buffer's input net.
 set sram_cluster_size       2
 set sram_cluster_diameter   250.0
 set clock_repeater_distance 300.0
+set clock_pin_slew          0.18
+set clock_pin_buffer        sg13g2_buf_8
 
 # Delay cells between the port and the root that arrives too early, until
 # the mean SRAM advance is within the tolerance
@@ -231,6 +258,9 @@ set clock_gate_margin 0.6
 set clock_gate_step   0.2
 set clock_gate_cells  3
 
+# A gate enable that still misses gets this buffer beside its driver
+set clock_gate_enable_buffer sg13g2_buf_8
+
 # Setup margin at global route, where the extracted parasitics later read
 # about 0.4 ns worse on the enable and scan engine paths
 set route_setup_margin 0.3
@@ -248,6 +278,17 @@ set antenna_margin 10
 
 set route_iterations 64
 set antenna_rounds   3
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Repair on the routed database with extracted parasitics: a hold margin
+# above the flow's, since sign-off's fast corner read up to 0.15 ns worse
+# than the placement estimates at the SRAM inputs
+set eco_hold_margin    0.10
+set eco_setup_margin   0.05
+set eco_buffer_percent 5
 
 # ============================================================================
 # Fill

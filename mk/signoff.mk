@@ -2,16 +2,32 @@
 # signoff.mk : project checks beside the sign-off command
 # ============================================================================
 
-OWN_CHECKS    := current-density check-layout bist-power
+OWN_CHECKS    := scan-shift xcheck current-density check-layout bist-power
 LAYOUT_STAGE  ?= 6_final
 SIGNOFF_MAIN  := build/signoff/ink_renderer
+SIGNOFF_VARS  := -D final=$(BUILD)
+FINAL_NETLIST := $(BUILD)/views/ink_renderer.v
 BIST_CONFIG   := signoff/ink_renderer_bist.toml
 BIST_OUT      := build/signoff/bist_power
 PLATFORM_LEF  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 SRAM_MASTERS  := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: signoff own-checks $(OWN_CHECKS)
+
+# ============================================================================
+# The whole sign-off
+# ============================================================================
+
+# From a clean checkout: the flow to the GDS, its report and views, the
+# whole sign-off run in every mode, and the project's own checks. The own
+# checks run even when the sign-off fails, and the target fails if either
+# did. It runs outside CI (about 100 minutes on 8 threads).
+signoff: signoff-build
+	@status=0; \
+	signoff run signoff/ink_renderer.toml $(SIGNOFF_VARS) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	test $$status -eq 0
 
 # Every check runs even when an earlier one fails
 own-checks:
@@ -22,6 +38,18 @@ own-checks:
 	done; \
 	echo "own-checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
 	test $$failed -eq 0
+
+# ============================================================================
+# Scan shift and four-state reset simulations of the final netlist
+# ============================================================================
+
+# Every chain of the routed netlist shifts 0 and 1 through every flop (L5)
+scan-shift: $(BUILD)/6_views.done
+	THREADS=$(THREADS) scripts/scan_shift.sh $(FINAL_NETLIST) $(BUILD)/scan_chains.list $(BUILD)/own/scan_shift
+
+# No control output is unknown after reset (Icarus, four-state)
+xcheck: $(BUILD)/6_views.done
+	scripts/xcheck.sh $(FINAL_NETLIST) $(BUILD)/own/xcheck
 
 # ============================================================================
 # Current density
@@ -79,5 +107,5 @@ endef
 export bist_compare
 
 bist-power:
-	signoff run $(BIST_CONFIG) --only power --out $(BIST_OUT) -j $(THREADS)
+	signoff run $(BIST_CONFIG) $(SIGNOFF_VARS) --only power --out $(BIST_OUT) -j $(THREADS)
 	python3 -c "$$bist_compare" $(BIST_OUT)/report.json $(SIGNOFF_MAIN)/report.json

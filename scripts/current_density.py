@@ -339,6 +339,7 @@ def read_special_net(tokens, wires, placed_vias, routing):
     layer = None
     width = 0.0
     last = None
+    fill = False
     while index < len(tokens):
         token = tokens[index]
         if token in ("ROUTED", "FIXED", "COVER", "SHIELD", "NEW"):
@@ -346,6 +347,7 @@ def read_special_net(tokens, wires, placed_vias, routing):
                 index += 1
             layer, width = tokens[index + 1], float(tokens[index + 2])
             last = None
+            fill = False
             index += 3
         elif token == "+" or token == "MASK":
             key = tokens[index + 1] if token == "+" else token
@@ -360,6 +362,11 @@ def read_special_net(tokens, wires, placed_vias, routing):
                 raise Unusable(f"special net {tokens[1]} has a {key.lower()} statement, which is not read")
             elif key in ("SHAPE", "STYLE", "MASK", "USE", "SOURCE", "WEIGHT", "ORIGINAL", "PATTERN",
                          "ESTCAP", "VOLTAGE"):
+                # pdngen's DRCFILL patches between the cuts of a via stack
+                # carry no current of their own, and the solver has no
+                # rows on them
+                if key == "SHAPE" and tokens[index + 2] == "DRCFILL":
+                    fill = True
                 index += 2 if token == "MASK" else 3
             elif key == "PROPERTY":
                 index += 4
@@ -370,7 +377,7 @@ def read_special_net(tokens, wires, placed_vias, routing):
             x = last[0] if values[0] == "*" else float(values[0])
             y = last[1] if values[1] == "*" else float(values[1])
             extension = float(values[2]) if len(values) > 2 else 0.0
-            if last is not None and width > 0:
+            if last is not None and width > 0 and not fill:
                 if x != last[0] and y != last[1]:
                     raise Unusable(f"special net {tokens[1]} has a diagonal wire on {layer}")
                 # Special wires end flush with their points unless an extension is given

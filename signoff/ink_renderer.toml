@@ -52,7 +52,15 @@ model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
+reason = "the flow stitches the chains after global placement (flow/scan_stitch.tcl); scan_out is tied low in the RTL"
+
+# No packet kind reads these bits: a sample must hold them at 0 and they are
+# ignored, a register write reads [55:48] and [31:0], a command [3:0]
+# (interface, section 3.2), so synthesis keeps no FIFO storage for them.
+[[allow]]
+what   = "unread_input"
+names  = ["pen_data[42]", "pen_data[43]", "pen_data[44]", "pen_data[45]", "pen_data[46]", "pen_data[47]", "pen_data[56]", "pen_data[57]", "pen_data[58]", "pen_data[59]", "pen_data[60]"]
+reason = "pen_data bits that no packet kind defines; samples must hold them at 0 and they are ignored"
 
 # ============================================================================
 # Crossings

@@ -7,10 +7,13 @@ name     = "ink_renderer-bist"
 design   = "design.json"
 patience = 4
 
+[vars]
+final = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+synth = "$final/1_synth.v"
+odb   = "$final/6_final.odb"
+gds   = "$final/6_final.gds"
 
 # ============================================================================
 # Modes
@@ -48,7 +51,7 @@ model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
+reason = "the flow stitches the chains after global placement (flow/scan_stitch.tcl); scan_out is tied low in the RTL"
 
 # ============================================================================
 # Power
