@@ -86,14 +86,16 @@ set_input_delay {*}$pen_clock  -min 0.0 [get_ports pen_rst_n]
 set_input_delay {*}$tck_clock  -min 0.0 [get_ports trst_n]
 
 # Each reset is asserted asynchronously and released through its domain's
-# synchronizer, so the pin is bounded to one period of its domain and has no
-# hold check. The bound counts the clock's latency at both ends, as for
-# any input: the input delay is taken at the registers' mean clock
-# arrival (about 3.9 ns after the tree), and with the latency ignored at
-# the synchronizer the release kept 0.19 ns of the period for the wire.
-set_max_delay $core_period -from [get_ports core_rst_n]
-set_max_delay $pen_period  -from [get_ports pen_rst_n]
-set_max_delay $tck_period  -from [get_ports trst_n]
+# synchronizer, so the pin is bounded to one period of its domain, at the
+# registers of that domain, and has no hold check. The bound counts the
+# clock's latency at both ends, as for any input: the input delay is taken
+# at the registers' mean clock arrival (about 4 ns after the tree), and
+# with the latency ignored at the synchronizer the release kept 0.19 ns of
+# the period for the wire. The bypass multiplexer's input, which test_mode
+# = 0 cuts, is no endpoint of the bound.
+set_max_delay $core_period -from [get_ports core_rst_n] -to [get_clocks core_clk]
+set_max_delay $pen_period  -from [get_ports pen_rst_n]  -to [get_clocks pen_clk]
+set_max_delay $tck_period  -from [get_ports trst_n]     -to [get_clocks tck]
 set_false_path -hold -from $reset_ports
 
 # ============================================================================

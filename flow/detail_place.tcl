@@ -11,6 +11,60 @@ open_stage $build_dir/$input.odb
 set_dont_use [get_lib_cells -quiet $dont_use]
 
 # ============================================================================
+# Shared tie cells
+# ============================================================================
+
+# The floorplan gives every tied pin a tie cell of its own (8,758 in run
+# r3, 1.2 points of utilization), and global placement puts each beside
+# its pin. Neighbouring ties of one kind are now merged: a tie keeps up to
+# eight pins within the reach below, and the others go.
+set block [ord::get_db_block]
+set tie_reach [ord::microns_to_dbu $tie_share_reach]
+set removed 0
+foreach kind [list $tie_low $tie_high] {
+  lassign $kind master_name pin_name
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    lassign [$inst getLocation] x y
+    lappend ties [list $inst $x $y]
+  }
+  set ties [lsort -integer -index 1 [lsort -integer -index 2 $ties]]
+  set used {}
+  set count [llength $ties]
+  for {set i 0} {$i < $count} {incr i} {
+    if {[dict exists $used $i]} continue
+    lassign [lindex $ties $i] keeper x0 y0
+    set net [[$keeper findITerm $pin_name] getNet]
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    for {set j [expr {$i + 1}]} {$j < $count && $loads < $tie_share_fanout} {incr j} {
+      if {[dict exists $used $j]} continue
+      lassign [lindex $ties $j] other x y
+      if {abs($y - $y0) > $tie_reach} continue
+      if {abs($x - $x0) + abs($y - $y0) > $tie_reach} continue
+      set other_net [[$other findITerm $pin_name] getNet]
+      set pins {}
+      foreach iterm [$other_net getITerms] {
+        if {[$iterm getInst] ne $other} {
+          lappend pins $iterm
+        }
+      }
+      if {$loads + [llength $pins] > $tie_share_fanout} continue
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr loads [llength $pins]
+      odb::dbInst_destroy $other
+      odb::dbNet_destroy $other_net
+      dict set used $j 1
+      incr removed
+    }
+  }
+}
+puts "tie cells merged away: $removed"
+
+# ============================================================================
 # Repair and legalization
 # ============================================================================
 

@@ -18,6 +18,22 @@ set tech  [ord::get_db_tech]
 
 check_placement -verbose
 check_antennas -report_file $build_dir/6_antenna.rpt
+
+# Every signal net with two pins or more has a wire. Diodes and ECO cells
+# routed by a detailed route without a new global route left nets without
+# one (run r3: three after the antenna rounds, one after the ECO).
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+puts "signal nets without a wire: [llength $unrouted]"
+if {[llength $unrouted]} {
+  error "[llength $unrouted] signal nets without a wire: [lrange $unrouted 0 9]"
+}
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $build_dir/6_grid_$net.rpt
 }

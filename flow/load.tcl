@@ -58,8 +58,7 @@ proc read_flow_constraints {} {
 }
 
 # check_setup must be clean. The scan data pins (SCD) are the only
-# exception until the chains are stitched, and the scan enables (SCE) of
-# flops and clock gates, which scan_free.sdc takes off timing.
+# exception until the chains are stitched.
 proc check_flow_constraints {report} {
   check_setup -verbose > $report
   set problems {}
@@ -67,7 +66,6 @@ proc check_flow_constraints {report} {
   foreach line [split [read $stream] "\n"] {
     set line [string trim $line]
     if {$line eq "" || [string match Warning:* $line] || [string match */SCD $line]} continue
-    if {[string match */SCE $line]} continue
     lappend problems $line
   }
   close $stream

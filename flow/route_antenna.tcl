@@ -16,8 +16,8 @@ set_dont_use [get_lib_cells -quiet $dont_use]
 
 # The global router's antenna repair does not see the detailed routes, and
 # long Metal4 and Metal5 wires broke the rule on some nets. The fill is
-# taken out so that the diodes find room, and put back before the router
-# connects them.
+# taken out so that the diodes find room, and put back before the design
+# is routed again, globally and in detail.
 for {set round 0} {$round < $antenna_rounds} {incr round} {
   set violations [check_antennas -report_file $build_dir/5_3_antenna_$round.rpt]
   puts "antenna round $round: $violations nets"
@@ -27,6 +27,9 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
   detailed_placement
   filler_placement $fill_cells
   connect_supplies
+  # A detailed route on the diodes' nets without a new global route left
+  # three nets without a wire in run r3
+  global_route -congestion_iterations 100
   detailed_route -output_drc $build_dir/5_3_route_drc_$round.rpt \
     -droute_end_iter $route_iterations -verbose 1
 }

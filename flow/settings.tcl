@@ -74,9 +74,14 @@ set abc_load_ff     6.0
 # Floorplan
 # ============================================================================
 
+# The outline is taken from the first full layout (run 5): its routed
+# standard cells (1.389 mm2) and the macros (1.450 mm2) filled 55.1% of the
+# core less the keep-out at 2,880 x 1,920 um. At 2,952 x 1,968 um (3:2)
+# with shared tie cells the same design is about 51%, against the
+# specification's 52%.
 set site            CoreSite
-set die_width       2880.0
-set die_height      1920.0
+set die_width       2952.0
+set die_height      1968.0
 
 # Core margin: a whole number of sites (0.48) and of Metal3 tracks (0.42)
 set core_margin     30.24
@@ -213,6 +218,10 @@ proc repair_design_all {args} {
 # ============================================================================
 
 set place_density      0.60
+
+# Neighbouring tie cells of one kind merge up to this fanout and reach
+set tie_share_fanout   8
+set tie_share_reach    25.0
 set timing_driven      1
 set routability_driven 1
 
@@ -235,13 +244,13 @@ set clock_buffer_distance  100.0
 set sram_cluster_size       2
 set sram_cluster_diameter   250.0
 set clock_repeater_distance 300.0
-set clock_pin_slew          0.18
+set clock_pin_slew          0.12
 set clock_pin_buffer        sg13g2_buf_8
 
 # Delay cells between the port and the root that arrives too early, until
 # the mean SRAM advance is within the tolerance
 set clock_delay_cell        sg13g2_buf_4
-set clock_delay_steps       12
+set clock_delay_steps       30
 set clock_advance_tolerance 0.08
 
 # ============================================================================
@@ -289,6 +298,11 @@ set antenna_rounds   3
 set eco_hold_margin    0.10
 set eco_setup_margin   0.05
 set eco_buffer_percent 5
+
+# Slew and capacitance margins (percent) of the ECO's design repair, so
+# that diodes added after it do not push a net over the limit
+set eco_slew_margin    20
+set eco_cap_margin     20
 
 # ============================================================================
 # Fill
