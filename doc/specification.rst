@@ -964,12 +964,21 @@ keep-out is 350 x 300 um at the die's north-east corner, of which 319.76 x
 
    (1.5 H - 60.48) (H - 60.48) - 86,260 = 5,124,000 um2
 
-gives H = 1,914 um. H is rounded up to 1,920 um so that the top of the east
+gives H = 1,914 um. H was rounded up to 1,920 um so that the top of the east
 bank column (1,574.82 um) and its 10 um halo stay below the keep-out (1,620
-um). The die is 2,880 x 1,920 um and the core 2,819.52 x 1,855.98 um (491
-rows), 5.148 mm2 without the keep-out. The plan's 2,625 x 1,750 um would have
-given 57.9% at placement. The placed design is at 50.0% before the clock
-tree.
+um): a die of 2,880 x 1,920 um and a core of 2,819.52 x 1,855.98 um, 5.148
+mm2 without the keep-out. The plan's 2,625 x 1,750 um would have given 57.9%
+at placement.
+
+The outline is fixed from the first full layout (run 5 in the run records).
+Its routed standard cells took 1.389 mm2, 32% over the synthesized figure
+above rather than 15 to 20%: the tree, its pin and delay buffers, 2,300
+hold buffers on the scan paths and SRAM inputs, port buffers, the diodes
+and a tie cell for every tied pin. With the macros that is 55.1% of the
+2,880 x 1,920 um core less the keep-out. Tie cells are now shared by up to
+eight neighbouring pins (about 6,400 cells, 0.046 mm2), and the die is
+2,952 x 1,968 um (3:2), the core 2,891.52 x 1,905.12 um (504 rows), 5.423
+mm2 without the keep-out, on which the same design takes about 51%.
 
 8.2 Regions
 -----------
@@ -984,20 +993,20 @@ regions, rounded to the micron, are as follows.
 ==================  ==============  ==============  ==============================================================
 Region              x (um)          y (um)          Contents
 ==================  ==============  ==============  ==============================================================
-West strip          30 to 340       30 to 1886      pen pins, FIFO write side, decoder, filter, capsule setup
-West bank column    340 to 1125     370 to 1575     pair 0 (370 to 959) and pair 1 (987 to 1575), each a phase
-                                                    bank (MX, pins up), a 205.56 um channel with the merge unit
+West strip          30 to 340       30 to 1935      pen pins, FIFO write side, decoder, filter, capsule setup
+West bank column    340 to 1125     370 to 1567     pair 0 (370 to 955) and pair 1 (983 to 1567), each a phase
+                                                    bank (MX, pins up), a 201.78 um channel with the merge unit
                                                     and scan slice, and an overlay bank (R0, pins down)
-Middle strip        1135 to 1980    370 to 1575     ink_span_issue and the lanes, between both columns' inner
+Middle strip        1135 to 2052    370 to 1567     ink_span_issue and the lanes, between both columns' inner
                                                     channel ends
-East bank column    1990 to 2775    370 to 1575     pairs 2 and 3 as in the west, with 75 um left open at the
+East bank column    2062 to 2847    370 to 1567     pairs 2 and 3 as in the west, with 75 um left open at the
                                                     outer end of each channel
-South band          30 to 2850      30 to 360       defer bank (MX) under the west column, scan engine at the
+South band          30 to 2922      30 to 360       defer bank (MX) under the west column, scan engine at the
                                                     pixel pins, waveform tables 0 (MX) and 1 (R0) facing each
                                                     other across an 80 um channel under the east column
-North band          30 to 2530      1585 to 1886    TAP, BIST engine, configuration, core_clk pin beside the
+North band          30 to 2602      1577 to 1935    TAP, BIST engine, configuration, core_clk pin beside the
                                                     keep-out
-Keep-out            2530 to 2880    1620 to 1920    PLL, with no cells and no routing or grid below TopMetal2
+Keep-out            2602 to 2952    1668 to 1968    PLL, with no cells and no routing or grid below TopMetal2
 ==================  ==============  ==============  ==============================================================
 
 Each bank's read-data registers are held in a placement region of four rows

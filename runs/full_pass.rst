@@ -120,3 +120,35 @@ the core of 2,880 x 1,920 um less the keep-out give 55.1%. At 2,952 x
 area gives about 51%. Runs 8 and 9 were made side by side: run 8 at the
 new outline and run 9 at the old one (flow/overrides/die_2880x1920.tcl),
 each with every fix above.
+
+4 Runs 8 and 9 (r6, r7): the ECO stage
+======================================
+
+Both runs reached the ECO stage with every fix above. The stages up to
+the antenna rounds ran under make. The reset bound in the constraints was
+given its end point at the domain's registers after both runs had passed
+their floorplan, so make would have rebuilt them from the floorplan; the
+ECO stage and everything after it were therefore run by hand with the
+Makefile's commands (a driver script in the build folder, not in the
+repository), and read the changed bound.
+
+The ECO stage failed three times before it wrote a database:
+
+- With the touched nets' wires kept, the first detailed route after the
+  repair stopped with ``[ERROR DRT-0206] checkConnectivity error`` (run
+  8): wires left on resized and moved cells. The wires of every net whose
+  pins changed, or whose cells were added, resized, moved or flipped, are
+  removed again before the global route.
+- After the antenna round's detailed route, ``estimate_parasitics
+  -placement`` for a second slew repair stopped with ``[ERROR EST-0104]
+  inconsistent parasitics state`` (run 8). That repair was dropped.
+- The antenna round's detailed route stopped with DRT-0206 (run 9): the
+  diodes' nets kept their wires. They are removed as after the repair.
+
+The ECO's repair before routing, from extracted parasitics: run 8 took
+setup at the slow corner from -1.136 ns to -0.660 ns (71 endpoints left,
+the BIST compare registers of the east banks) and hold from -0.565 ns to
++0.100 ns with 666 hold buffers; run 9 took setup from -0.726 to +0.059 ns
+and hold from +0.005 to +0.100 ns with 269 hold buffers. Run 8's SRAM clock advance
+ended at a mean of 1.054 ns but spread from 0.37 ns (waveform tables) to
+1.70 ns (west banks); run 9's spread from 0.99 to 1.18 ns.

@@ -27,8 +27,33 @@ mk/model.mk                rumur missing; a copy of a model with the      make f
 tests/unit benches         18 faults planted in copies of the control     16 caught; the two left change no output
                            units' RTL                                     (a shift whose extra bits are unused, and a
                                                                           reset value that the synchronizer masks)
+scripts/scan_shift.sh      a placed, stitched netlist's chain list with   chain 3 FAIL (1,124 flop errors, scan_out
+                           chain 3's positions 100 and 101 exchanged      right), the other seven pass, exit 1
+scripts/scan_shift.sh      the same netlist with SCD of chain 5's flop    chain 5 FAIL (9 scan_out errors, 96,791 flop
+                           at position 600 tied to 1'b0                   errors), exit 1
+scripts/xcheck.sh          the synthesized netlist with RESET_B of        ``xcheck: drv_valid = x at 1.00 ns``, exit 1
+                           u_scan.drv_valid tied to 1'b1
+scripts/xcheck.sh          the same with RESET_B of both core reset       drv_code = xxxx at 3077.34 ns, exit 1
+                           synchronizer stages tied to 1'b1
+scripts/current_density    tests/cases/own/over_limit (Metal5 at 1.59     ``FAIL``, 79.5% of the limit against 70%, exit 1
+.py                        mA/um on a one-crossing grid)
+scripts/current_density    tests/cases/own/unparsable, foreign_columns    ``FAIL`` on line 7 (5 fields), and on a
+.py                                                                       voltage table's columns, exit 1
+scripts/check_layout.tcl   a placed database with a Metal3 wire of        ``FAIL keepout_shapes 1 shapes below
+                           core_rst_n drawn into the keep-out             TopMetal2``, exit 1
+                           (tests/cases/own/keepout_wire.tcl)
+mk/signoff.mk bist-power   the first routed BIST run against the          ``bist-power: FAIL``, SRAM power 31.46 mW
+                           fast-ink burst (run 5)                         against 10.35 mW (a real miss, listed)
 =========================  =============================================  =============================================
 
-The scan shift simulation, the four-state simulation, the current-density
-check and the layout check are shown failing in their own records, once
-they have run on the final layout.
+The bad netlists of the two simulations were made from the netlists named
+in the table by a one-line edit in a scratch folder and are not kept. The
+four-state check found only output registers with a missing reset: with
+each of 168 control registers' reset tied off in turn, only the five output
+registers failed, because the clocks run during reset and reload the rest
+(a weakness of the check, listed in the README).
+
+On run 5's final netlist (84,031 cells, chains stitched), the scan shift
+simulation passed all eight chains and the four-state simulation passed
+(1,649 samples), and the current-density check passed with VSS Metal1 at
+27.4% of the limit.

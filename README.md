@@ -74,7 +74,7 @@ Run 4's layout was made by the flow at commit bec2718's scripts (an earlier stat
 | `tests/` | cases generated from the model, unit benches, scan shift and four-state benches |
 | `constraints/` | SDC for the modes func, shift and mbist |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks (floorplan and scan targets) |
+| `scripts/` | the project's own checks (floorplan, layout, current density, scan shift, four-state) |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface and design review |
 | `runs/` | run table, run records and layout pictures |
@@ -101,7 +101,18 @@ database, and ends with a count of passed and failed checks. Other targets:
 | `make report picture` | slow-corner timing report and a picture of the placed design |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make model` | runs the Murphi models with rumur (outside CI) |
-| `make signoff-build` | the flow from RTL to the routed database and GDS in `build/flow/` |
+| `make signoff-build` | the flow from RTL to the routed database, GDS, report and views in `build/flow/` |
+| `make signoff` | `signoff-build`, the whole sign-off run in every mode, and the own checks below (outside CI, about two hours on 8 threads) |
+| `make own-checks` | the own checks alone, on `build/flow/` and the last whole sign-off run |
 | `signoff run signoff/ink_renderer.toml` | the whole sign-off on `build/flow/` (`-D final=DIR` for another folder) |
 
+The own checks are `scan-shift` (every chain of the final netlist shifts 0 and 1 through every flop),
+`xcheck` (Icarus, four-state: no control output unknown after reset), `current-density` (every supply wire
+and via from sign-off's current tables against 70% of the technology LEF's limit), `check-layout` (supply
+taps, utilization, the keep-out free of cells and of every shape below TopMetal2, no TopMetal2, no signal
+above Metal5) and `bist-power` (the BIST run's power on the final netlist against the fast-ink burst's). Each
+was seen to fail on a bad input (`tests/cases/own/`, and for the simulations a netlist with a chain cut and one
+with an unreset control register, `runs/project_checks.rst`).
+
 `build/` may be a link to a folder elsewhere; every stage reruns only when the content of its inputs changes.
+`FLOW=NAME` builds into `build/NAME/`, and `OVERRIDES=FILE` adds a settings file (`flow/overrides/`).
