@@ -12,13 +12,29 @@ and TNS are core_clk setup at the slow corner (slow_1p08V_125C) in func
 mode with 5% OCV and 0.25 ns uncertainty. Hold, overflow and DRC are given
 once the run reached the stage that measures them.
 
-===  ===================  ============  =========  ========  =====  ========  ========  =====  ==============
-Run  Record               Commit        Stage      WNS (ns)  TNS    Hold      Overflow  DRC    Std-cell area
-===  ===================  ============  =========  ========  =====  ========  ========  =====  ==============
-1    first_synthesis.rst  RTL of run 2  synthesis                                              928,368 um2
-2    first_placement.rst  before        placement  +0.028    0      not run   not run   n/a    1,127,925 um2
+===  ===================  ============  =========  ========  =======  ========  ========  =====  ==============
+Run  Record               Commit        Stage      WNS (ns)  TNS      Hold      Overflow  DRC    Std-cell area
+===  ===================  ============  =========  ========  =======  ========  ========  =====  ==============
+1    first_synthesis.rst  RTL of run 2  synthesis                                                928,368 um2
+2    first_placement.rst  before        placement  +0.028    0        not run   not run   n/a    1,127,925 um2
                           b5aff74
-3    ci_placement.rst     1ddea47       placement  +0.044    0      not run   not run   n/a    1,132,585 um2
-4    first_signoff.rst    66dbff0 RTL   sign-off   -1.393    -73.1  -0.149    0         6,479  1,349,275 um2
-===  ===================  ============  =========  ========  =====  ========  ========  =====  ==============
+3    ci_placement.rst     1ddea47       placement  +0.044    0        not run   not run   n/a    1,132,585 um2
+4    first_signoff.rst    66dbff0 RTL   sign-off   -1.393    -73.1    -0.149    0         6,479  1,349,275 um2
+5    full_pass.rst        832b8c2 RTL,  sign-off   -0.379    -32.2    +0.041    0         0      1,388,898 um2
+                          923a906 flow
+6    full_pass.rst        832b8c2 RTL   ECO (not   -0.046    -0.05    +0.141    not       n/a    n/a
+                                        signed)    (tree)             (tree)    judged
+7    full_pass.rst        832b8c2 RTL   tree,      -2.272    -1,310   n/a       not run   n/a    n/a
+                                        stopped
+8    full_pass.rst        832b8c2 RTL,  sign-off   -1.865    -312.9   -0.347    0         35     1,364,890 um2
+                          a863b65 and
+                          614b101 flow
+9    full_pass.rst        as run 8,     sign-off   -1.179    -84.4    -0.003    0         0      1,337,438 um2
+                          1st outline
+===  ===================  ============  =========  ========  =======  ========  ========  =====  ==============
+
+Runs 5, 8 and 9 give sign-off's figures (TNS is the sum of the misses as
+sign-off prints it; hold is the worst of every mode and corner). Run 6 and
+7 give the flow's own figures after the clock tree. Run 8 is at the
+outline of 2,952 x 1,968 um, the others at 2,880 x 1,920 um.
 

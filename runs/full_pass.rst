@@ -152,3 +152,93 @@ the BIST compare registers of the east banks) and hold from -0.565 ns to
 and hold from +0.005 to +0.100 ns with 269 hold buffers. Run 8's SRAM clock advance
 ended at a mean of 1.054 ns but spread from 0.37 ns (waveform tables) to
 1.70 ns (west banks); run 9's spread from 0.99 to 1.18 ns.
+
+5 Run 8: the whole sign-off
+===========================
+
+``signoff run signoff/ink_renderer.toml -D final=build/r6`` ran every check
+in the modes func, shift and mbist at the three corners in 22 minutes on
+six cores. Its misses, each in signoff/pending:
+
+::
+
+   fail setup/func/slow_1p08V_125C: -1.8653 ns (at least 0), u_scan.command[20]$_DFF_PN0_/Q to
+        g_pair[1].u_slice.g_nibble[12].u_phase_gate.u_gate/GATE; 662 of 20589 endpoints miss, by 312.9 ns in all
+   fail hold/func/slow_1p08V_125C: -0.34659 ns (at least 0), g_pair[3].u_merge.g_slot[7].cov_stored[16]$_DFF_P_/Q
+        to g_bank[3].u_overlay.u_sram/A_DIN[16]; 4 of 20549 endpoints miss, by 0.7881 ns in all
+   fail nets: 3 nets break an antenna rule: ... net31754 on Metal4 at g_pair[3].u_slice._501_/B_N (ratio 444.72)
+   fail rule/TV1.b: 28 of '5.21. TV1.b : Min. TopVia1 space: 0.42 um' at (2051.21, 306.27) ...
+   fail slew/func/slow_1p08V_125C: 69 pins over; worst g_bank[2].u_phase.u_sram/A_BIST_ADDR[3] 3.092 ns
+
+Everything else passed: lock, design, size, structure (the scan ports and
+the unread pen_data bits, now under [[allow]]), placement, equiv, crossings,
+grid, bench, parasitics, macros, corners, coverage, power, routing (no
+open, no short), exceptions, constrained, clocks (clock pin slew 124 ps at
+the typical corner), sdc, LVS, gatesim, IR (0.47%, 5.59 mV at 73.0 mW),
+rtl and mutants. The own checks on run 8: scan shift PASS (8 chains),
+four-state PASS, current density PASS (34.2% at worst, VSS Metal1),
+layout PASS (utilization 51.9%).
+
+The setup misses are cross-die paths from the scan engine in the south band
+to the scan slices in the channels. The flow's own report on the same
+database read -1.13 ns; sign-off scales the extraction's capacitance by
+1.12 at the slow corner and 0.88 at the fast one, and the flow's
+extraction does not, so every repair after the route aimed at the nominal
+figure. The DRC markers lie where a TopMetal1 strap of the new outline
+crosses the east bank column's halo edge; run 9 at the first outline has
+none. Run 9's sign-off read -1.179 ns of setup (266 endpoints), -0.003 ns
+of fast hold at one BIST address pin, 10 antenna nets, no DRC marker, and
+54.2% utilization.
+
+The SRAM clock pins' advance over the mean clock arrival of the registers
+that each macro exchanges data with (flow/clock_advance.tcl, the tree
+stage's and the final report's tables) moved after the tree in run 8 and
+not in run 9 (ns, slow corner):
+
+==========================  ========  ===========  ========  ===========
+SRAM                        run 8,    run 8,       run 9,    run 9,
+                            tree      final        tree      final
+==========================  ========  ===========  ========  ===========
+g_bank[0].u_overlay         1.700     2.262        1.180     1.134
+g_bank[0].u_phase           1.670     2.280        1.143     1.082
+g_bank[1].u_overlay         1.660     1.821        1.028     1.191
+g_bank[1].u_phase           1.677     1.824        1.060     1.147
+g_bank[2].u_overlay         0.612     -0.611       1.125     1.183
+g_bank[2].u_phase           0.600     -0.461       1.115     1.245
+g_bank[3].u_overlay         0.679     -0.571       0.990     1.103
+g_bank[3].u_phase           0.701     -0.579       0.994     1.089
+g_wave[0].u_table           0.368     -0.664       1.068     1.130
+g_wave[1].u_table           0.375     -0.659       1.072     1.135
+u_defer                     1.557     1.827        1.028     0.923
+mean                        1.054     0.588        1.073     1.124
+==========================  ========  ===========  ========  ===========
+
+Run 8's east macros end up clocked after their registers, which is the
+hold miss at bank 3's DIN; what moved them between the tree and the final
+database (the fifteen delay cells on the SRAM side are still in place) is
+not yet found, and is the first thing to trace in the next run.
+
+Global route of run 8, after its repairs (GRT-0096; channels and the banks'
+Metal5, finding B4; no heat map could be drawn, GUI-0066 in an earlier
+session):
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          387801        134178           34.60%             0 /  0 /  0
+   Metal3          661516        232470           35.14%             0 /  0 /  0
+   Metal4          959751        118222           12.32%             0 /  0 /  0
+   Metal5         1008503        161061           15.97%             0 /  0 /  0
+   Total          3017571        645931           21.41%             0 /  0 /  0
+
+Run 9's was 36.8%, 37.0%, 12.9% and 17.1% on Metal2 to Metal5, also with no
+overflow.
+
+A second whole run on the same database with ``--record`` wrote
+runs/signoff.csv and printed::
+
+   SIGNOFF FAIL ink_renderer (not signed off): 25 passed; failed: drc; open: antenna, slack, electrical;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+It had read signoff/pending before the DRC row was added, which is why DRC
+shows as failed rather than open.
