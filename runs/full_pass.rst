@@ -241,4 +241,5 @@ runs/signoff.csv and printed::
    not applicable: frozen, rebuilt, levels, faults, record
 
 It had read signoff/pending before the DRC row was added, which is why DRC
-shows as failed rather than open.
+shows as failed rather than open. Its check lines and failing items are in
+runs/run8_signoff_report.txt.

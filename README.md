@@ -28,7 +28,8 @@ that the last diodes loaded, and 35 DRC markers at one strap of the new outline;
 file, hence FAIL rather than open). Every other check passes, among them bench, gate simulation,
 equivalence, RTL against the netlist, crossings, structure, constrained, clocks (clock pin slew 124 ps),
 routing (no open or short), LVS, IR drop, power, parasitics, coverage and mutants. The project's own checks
-pass on run 8 except `bist-power` (`signoff/pending`).
+pass on run 8 except `bist-power` (`signoff/pending`). The run's check lines are in
+`runs/run8_signoff_report.txt`, its record in `runs/full_pass.rst` and its layout in `runs/routed_r8.png`.
 
 **RTL freeze** is declared at commit 832b8c2, the last change to `rtl/`. From here an RTL change needs a
 reason from a report, a review or a failing test, written in its commit message.
