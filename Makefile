@@ -97,12 +97,10 @@ $(BUILD)/5_1_global_route.sha: $(BUILD)/4_cts.odb FORCE
 	$(call stage_hash,$< flow/global_route.tcl $(COMMON),Global route$(comma)Timing repair$(comma)Clock tree$(comma)Design repair)
 $(BUILD)/5_route.sha: $(BUILD)/5_1_global_route.odb FORCE
 	$(call stage_hash,$< flow/detail_route.tcl $(COMMON),Detailed route$(comma)Fill)
-$(BUILD)/5_antenna.sha: $(BUILD)/5_route.odb FORCE
-	$(call stage_hash,$< flow/route_antenna.tcl $(COMMON),Global route$(comma)Detailed route$(comma)Fill$(comma)Timing repair)
-$(BUILD)/5_4_eco_extract.sha: $(BUILD)/5_antenna.odb FORCE
+$(BUILD)/5_4_eco_extract.sha: $(BUILD)/5_route.odb FORCE
 	$(call stage_hash,$< flow/eco_extract.tcl flow/parasitics.tcl $(COMMON),Views)
-$(BUILD)/5_eco.sha: $(BUILD)/5_antenna.spef FORCE
-	$(call stage_hash,$< $(BUILD)/5_antenna.odb flow/eco.tcl flow/parasitics.tcl $(COMMON),ECO$(comma)Global route$(comma)Detailed route$(comma)Fill$(comma)Design repair$(comma)Views)
+$(BUILD)/5_eco.sha: $(BUILD)/5_route.spef FORCE
+	$(call stage_hash,$< $(BUILD)/5_route.odb flow/eco.tcl flow/parasitics.tcl $(COMMON),ECO$(comma)Global route$(comma)Detailed route$(comma)Fill$(comma)Design repair$(comma)Timing repair$(comma)Views)
 $(BUILD)/5_1_congestion.sha: $(BUILD)/5_1_global_route.odb FORCE
 	$(call stage_hash,$< flow/congestion_map.tcl flow/congestion_map.py,)
 $(BUILD)/6_final.sha: $(BUILD)/5_eco.odb FORCE
@@ -171,10 +169,7 @@ $(BUILD)/congestion/congestion_summary.txt: $(BUILD)/5_1_congestion.sha
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sha
 	@$(call RUN,5_2_detail_route,$(OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/5_antenna.odb: $(BUILD)/5_antenna.sha
-	@$(call RUN,5_3_antenna,$(OPENROAD) flow/route_antenna.tcl)
-
-$(BUILD)/5_antenna.spef: $(BUILD)/5_4_eco_extract.sha
+$(BUILD)/5_route.spef: $(BUILD)/5_4_eco_extract.sha
 	@$(call RUN,5_4_eco_extract,$(OPENROAD) flow/eco_extract.tcl)
 
 $(BUILD)/5_eco.odb: $(BUILD)/5_eco.sha

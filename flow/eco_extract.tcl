@@ -9,5 +9,5 @@ set_thread_count $threads
 # Extraction in a session of its own: a database written after it would
 # lose the router's patches, so the ECO stage only reads its SPEF
 source [file join [file dirname [info script]] parasitics.tcl]
-read_db $build_dir/5_antenna.odb
-extract_corners $build_dir/5_antenna
+read_db $build_dir/5_route.odb
+extract_corners $build_dir/5_route

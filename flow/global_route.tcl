@@ -66,22 +66,24 @@ global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $build_dir/5_1_congestion.rpt
 
 # ============================================================================
-# Repair with routed parasitics
+# Repair with global-route parasitics
 # ============================================================================
 
-# With routed parasitics the SRAM inputs lost up to 0.55 ns of hold that
-# the placement estimates had shown, and the BIST nets to the SRAMs broke
-# the slew limit. Slew, capacitance, fanout, setup and hold are repaired
-# again here. The incremental router stopped on the repaired nets with
-# GRT-0229, so the design is routed again in full, which takes a minute.
+# The bulk of design and timing repair is made here, ahead of the one
+# detailed route. The margins cover what the extracted routes read worse
+# than these estimates on run 12's routed database (runs/closure.rst).
 estimate_parasitics -global_routing
 report_corner_figures $build_dir/5_1_before_repair.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/5_1_before_repair_electrical.rpt
 
-repair_design_all
+repair_design_all -slew_margin $route_slew_margin -cap_margin $route_cap_margin \
+  -max_wire_length $route_max_wire_length
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 20
 detailed_placement
 
+# The incremental router stopped on the repaired nets with GRT-0229, so
+# the design is routed again in full, which takes a minute
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $build_dir/5_1_congestion_after_repair.rpt
 
@@ -89,29 +91,37 @@ global_route -congestion_iterations 100 -verbose \
 # Antennas
 # ============================================================================
 
-repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
-
-# The diodes load their nets after the last repair: in the run before this
-# one 301 pins broke the slew limit, most of them diodes on one net. Slew
-# and capacitance are repaired again, the design is routed again in full,
-# and the antenna repair takes what the new buffers changed.
-# Global-route parasitics stop here with EST-0104 (inconsistent state after
-# the diodes), so the slew repair reads placement estimates.
-estimate_parasitics -placement
-repair_design_all
-detailed_placement
-global_route -congestion_iterations 100 -verbose \
-  -congestion_report_file $build_dir/5_1_congestion_after_antennas.rpt
-repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_margin
+# The diodes come last. A repair after them stopped with EST-0104
+# (inconsistent parasitics state) even after a new global route, so their
+# load is left to the ECO stage, which reads the extracted routes.
+repair_flow_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
 check_antennas -report_file $build_dir/5_1_antenna.rpt
 check_placement -verbose
+
+# ============================================================================
+# Guides above the signal layers
+# ============================================================================
+
+# The router's top layer has no capacity, so no guide may lie on it
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $max_signal_layer] getRoutingLevel]
+set high_guides 0
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] > $top_level} {
+      incr high_guides
+    }
+  }
+}
+puts "route guides above $max_signal_layer: $high_guides"
+if {$high_guides} {
+  error "$high_guides route guides above $max_signal_layer"
+}
 
 # ============================================================================
 # Timing at global route
 # ============================================================================
 
-# After the antenna repair the global-route parasitics can stop with
-# EST-0104; the report then reads placement estimates and says so
 if {[catch {estimate_parasitics -global_routing} message]} {
   puts "global-route parasitics unavailable ($message): timing below uses placement estimates"
   estimate_parasitics -placement

@@ -57,6 +57,18 @@ proc set_lef_via_rc {} {
   }
 }
 
+proc set_flow_layer_rc {} {
+  global layer_rc extraction_cap_scale
+  foreach corner [sta::scenes] {
+    set scale [expr {[dict exists $extraction_cap_scale $corner] ? [dict get $extraction_cap_scale $corner] : 1.0}]
+    dict for {layer figures} $layer_rc {
+      lassign $figures resistance capacitance
+      set corner_option [expr {[dict exists $extraction_cap_scale $corner] ? [list -corner $corner] : {}}]
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$corner_option
+    }
+  }
+}
+
 # Every warning while the SDC is read is taken as an error, so that a name
 # that matches nothing stops the flow
 proc read_flow_constraints {} {
@@ -77,6 +89,7 @@ proc read_flow_constraints {} {
   }
   source $rc_script
   set_lef_via_rc
+  set_flow_layer_rc
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
     return
@@ -111,11 +124,20 @@ proc check_flow_constraints {report} {
 }
 
 proc set_flow_routing {} {
-  global min_signal_layer max_signal_layer layer_adjustments
-  set_routing_layers -signal $min_signal_layer-$max_signal_layer
+  global min_signal_layer router_top_layer layer_adjustments
+  set_routing_layers -signal $min_signal_layer-$router_top_layer
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+  set_global_routing_layer_adjustment $router_top_layer 1.0
+}
+
+# Antenna jumpers go one layer up, so the repair takes Metal5 as the top
+proc repair_flow_antennas {args} {
+  global min_signal_layer max_signal_layer router_top_layer
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer
+  repair_antennas {*}$args
+  set_routing_layers -signal $min_signal_layer-$router_top_layer
 }
 
 proc open_stage {odb {corners single}} {

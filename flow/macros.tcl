@@ -155,10 +155,9 @@ foreach row [$block getRows] {
 # ============================================================================
 
 # The registers that take a bank's DOUT, directly or through the forwarding
-# mux, are found by tracing the DOUT nets to the D pins of the merge unit's
-# registers.
-proc dout_registers {sram prefix} {
-  global read_data_pattern
+# mux, are found by tracing the DOUT nets to the D pins of the reading
+# unit's registers.
+proc dout_registers {sram prefix pattern} {
   set found {}
   set nets {}
   foreach iterm [$sram getITerms] {
@@ -174,7 +173,7 @@ proc dout_registers {sram prefix} {
         set inst [$sink getInst]
         if {[string first $prefix [string map {\\ {}} [$inst getName]]] != 0} continue
         if {[[$inst getMaster] isSequential]} {
-          if {[[$sink getMTerm] getName] eq "D" && [string match $read_data_pattern [$inst getName]]} {
+          if {[[$sink getMTerm] getName] eq "D" && [string match $pattern [$inst getName]]} {
             lappend found $inst
           }
           continue
@@ -191,42 +190,53 @@ proc dout_registers {sram prefix} {
   return [lsort -unique $found]
 }
 
+# Rows beside the DOUT edge, whole rows only and clear of the halo. The
+# pins lie on the bottom edge at R0 and on the top edge at MX.
+proc read_data_region {name inst registers} {
+  global block core_y0 row_height rows_height halo read_data_reach read_data_region_type
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set y1 [expr {$core_y0 + (([$box yMin] - $halo - $core_y0) / $row_height) * $row_height}]
+    set y0 [expr {$y1 - $rows_height}]
+    set reach [expr {[$box yMin] - $y0}]
+  } else {
+    set y0 [expr {$core_y0 + (([$box yMax] + $halo - $core_y0 + $row_height - 1) / $row_height) * $row_height}]
+    set y1 [expr {$y0 + $rows_height}]
+    set reach [expr {$y1 - [$box yMax]}]
+  }
+  if {$reach > [dbu $read_data_reach]} {
+    error "read-data region $name reaches beyond $read_data_reach um"
+  }
+  if {![llength $registers]} {
+    error "no read-data register found for $name"
+  }
+
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
+  $region setRegionType $read_data_region_type
+  set group [odb::dbGroup_create $region $name]
+  foreach register $registers {
+    $group addInst $register
+  }
+  puts [format "%s: %d registers, %.1f um from DOUT" $name [llength $registers] [ord::dbu_to_microns $reach]]
+}
+
 set rows_height [expr {$read_data_rows * $row_height}]
 set halo [dbu $macro_halo]
 foreach bank {0 1 2 3} {
   foreach role {overlay phase} {
-    set inst $sram($role,$bank)
-    set box  [$inst getBBox]
-
-    # Whole rows only, next to the halo
-    if {$role eq "overlay"} {
-      set y1 [expr {$core_y0 + (([$box yMin] - $halo - $core_y0) / $row_height) * $row_height}]
-      set y0 [expr {$y1 - $rows_height}]
-      set reach [expr {[$box yMin] - $y0}]
-    } else {
-      set y0 [expr {$core_y0 + (([$box yMax] + $halo - $core_y0 + $row_height - 1) / $row_height) * $row_height}]
-      set y1 [expr {$y0 + $rows_height}]
-      set reach [expr {$y1 - [$box yMax]}]
-    }
-    if {$reach > [dbu $read_data_reach]} {
-      error "read-data region of $role bank $bank reaches beyond $read_data_reach um"
-    }
-
-    set registers [dout_registers $inst "g_pair\[$bank\].u_merge."]
-    if {![llength $registers]} {
-      error "no read-data register found for $role bank $bank"
-    }
-
-    set region [odb::dbRegion_create $block read_data_${role}_$bank]
-    odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
-    $region setRegionType $read_data_region_type
-    set group [odb::dbGroup_create $region read_data_${role}_$bank]
-    foreach register $registers {
-      $group addInst $register
-    }
-    puts [format "read_data_%s_%d: %d registers, %.1f um from DOUT" $role $bank \
-      [llength $registers] [ord::dbu_to_microns $reach]]
+    read_data_region read_data_${role}_$bank $sram($role,$bank) \
+      [dout_registers $sram($role,$bank) "g_pair\[$bank\].u_merge." $read_data_pattern]
   }
+}
+
+# The defer bank is read by the bank controller and each waveform table by
+# its lane of the scan engine
+read_data_region read_data_defer $sram(defer) \
+  [dout_registers $sram(defer) "u_bank_ctrl." $defer_read_pattern]
+foreach copy {0 1} {
+  read_data_region read_data_table_$copy $sram(table,$copy) \
+    [dout_registers $sram(table,$copy) "u_scan.g_dout\[$copy\]." $table_read_pattern]
 }
 
 write_db $build_dir/2_3_macros.odb

@@ -62,6 +62,28 @@ set max_signal_layer Metal5
 # Global-route capacity reductions: Metal2 carries most pin access
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# The global router blocks its top layer over any macro that obstructs the
+# layer below, so with Metal5 on top every bank was closed to signals. The
+# router gets TopMetal1 as its top layer with no capacity, which leaves
+# Metal5 over the banks open, and the detailed router stops at Metal5.
+set router_top_layer TopMetal1
+
+# Unit resistance (kohm/um) and capacitance (pF/um) of the signal layers
+# for the estimates. Resistance is the platform's. Capacitance is fitted to
+# the extraction of run 12's routed database, since the platform's RC
+# script takes Metal5 at 0.086 fF/um against 0.187 extracted, so long nets
+# on Metal5 read half their load at global route.
+set layer_rc {
+  Metal2 {2.53519e-3 1.42e-4}
+  Metal3 {1.54329e-3 1.69e-4}
+  Metal4 {6.31424e-4 1.46e-4}
+  Metal5 {6.84051e-4 1.87e-4}
+}
+
+# Capacitance scale of the extraction at each corner, as sign-off's. The
+# estimates take the same scale.
+set extraction_cap_scale {slow 1.12 fast 0.88}
+
 # ============================================================================
 # Synthesis
 # ============================================================================
@@ -158,6 +180,8 @@ set read_data_rows  4
 set read_data_reach 60.0
 set read_data_region_type INCLUSIVE
 set read_data_pattern *.read_data_*
+set defer_read_pattern *.defer_rdata*
+set table_read_pattern *.dout_stored*
 
 # ============================================================================
 # Power grid
@@ -272,13 +296,22 @@ set clock_gate_cells  3
 # A gate enable that still misses gets this buffer beside its driver
 set clock_gate_enable_buffer sg13g2_buf_8
 
-# Setup margin at global route, where the extracted parasitics later read
-# about 0.4 ns worse on the enable and scan engine paths
-set route_setup_margin 0.3
-
 # ============================================================================
 # Global route
 # ============================================================================
+
+# Repair on the global-route estimates, ahead of the one detailed route.
+# With the fitted layer capacitance, the estimates of run 12's routed
+# database read slews within 22% of the extracted ones at the 99th
+# percentile (31% above 0.5 ns) and setup slack at most 0.21 ns better at
+# the 1st percentile of endpoints, so the margins cover those. Nets are
+# buffered every 600 um, so that no BIST or enable net runs long from a
+# small driver.
+set route_slew_margin     25
+set route_cap_margin      20
+set route_max_wire_length 600
+set route_setup_margin    0.2
+set route_hold_margin     0.08
 
 set antenna_diode  sg13g2_antennanp
 set antenna_margin 10
@@ -294,22 +327,24 @@ set antenna_rounds   3
 # ECO
 # ============================================================================
 
-# Repair on the routed database with extracted parasitics: a hold margin
-# above the flow's, since sign-off's fast corner read up to 0.15 ns worse
-# than the placement estimates at the SRAM inputs. The second route takes
-# back 0.26 to 0.32 ns of setup (run 10: +0.059 ns before it, -0.266 ns
-# after), so setup is repaired with a margin that covers it.
+# Last repairs on the routed database with extracted parasitics. Only the
+# nets they touch are routed again, so the margins are small.
 set eco_hold_margin    0.10
-set eco_setup_margin   0.30
+set eco_setup_margin   0.10
 set eco_buffer_percent 5
 
 # Slew and capacitance margins (percent) of the ECO's design repair. The
-# nets it buffers are judged as wire load models, so a wider margin makes
-# it rebuffer more nets blind: at 20% run 10 left 37 slew pins at the slow
-# corner (2.25 ns at worst), at 30% with long-wire buffering run 11 left 56
-# (2.95 ns). At 5% (run 12) the worst was 1.40 ns.
-set eco_slew_margin    5
-set eco_cap_margin     5
+# nets it buffers are judged as wire load models (EST-0027).
+set eco_slew_margin    10
+set eco_cap_margin     10
+
+# Pins still over these slews at the slow corner get a buffer beside them.
+# Clock pins read 1.25 times their typical slew there (run 13), and sign-off
+# bounds them at 150 ps at typical. The SRAM inputs' limit is 0.60 ns.
+set eco_clock_pin_slew 0.17
+set eco_sram_pin_slew  0.54
+set eco_clock_buffer   sg13g2_buf_8
+set eco_pin_buffer     sg13g2_buf_4
 
 # ============================================================================
 # Fill
@@ -322,9 +357,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # ============================================================================
 
 set rcx_rules $platform_dir/IHP_rcx_patterns.rules
-
-# Capacitance scale of the extraction at each corner, as sign-off's
-set extraction_cap_scale {slow 1.12 fast 0.88}
 
 set view_cell_libs [dict create \
   slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

@@ -54,6 +54,28 @@ write_timing_model -library_name ink_renderer_$corner -cell_name $design $views/
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+  # The bloated obstructions cover the whole outline, keep-out included,
+  # which would bar the chip's own block there. Each is cut into two
+  # rectangles that leave the keep-out corner open.
+  set die [[ord::get_db_block] getDieArea]
+  set width  [ord::dbu_to_microns [$die dx]]
+  set height [ord::dbu_to_microns [$die dy]]
+  set x0 [expr {$width - $keepout_width}]
+  set y0 [expr {$height - $keepout_height}]
+  set stream [open $views/$design.lef]
+  set text [read $stream]
+  close $stream
+  set whole [format {RECT\s+0 0 %s %s ;} [regsub {\.0+$} $width {}] [regsub {\.0+$} $height {}]]
+  set cut [format "RECT 0 0 %s %s ;\n     RECT 0 %s %s %s ;" $width $y0 $y0 $x0 $height]
+  set count [regsub -all $whole $text $cut text]
+  if {!$count} {
+    error "abstract: no obstruction over the whole outline found in $views/$design.lef"
+  }
+  set stream [open $views/$design.lef w]
+  puts -nonewline $stream $text
+  close $stream
+  puts "abstract: $count obstructions cut around the keep-out"
   write_verilog $views/$design.v
   write_sdc -no_timestamp $views/$design.sdc
   file copy -force $build_dir/6_final.spef $views/$design.spef

@@ -42,8 +42,28 @@ scripts/current_density    tests/cases/own/unparsable, foreign_columns    ``FAIL
 scripts/check_layout.tcl   a placed database with a Metal3 wire of        ``FAIL keepout_shapes 1 shapes below
                            core_rst_n drawn into the keep-out             TopMetal2``, exit 1
                            (tests/cases/own/keepout_wire.tcl)
-mk/signoff.mk bist-power   the first routed BIST run against the          ``bist-power: FAIL``, SRAM power 31.46 mW
-                           fast-ink burst (run 5)                         against 10.35 mW (a real miss, listed)
+mk/signoff.mk bist-power   tests/cases/own/bist_no_ir (a BIST report      ``lacks ir_drop_pct, ir_drop_mv`` and ``ir
+                           without IR figures), bist_ir_over (IR drop     check is missing``; ``FAIL IR drop 1.750%``;
+                           at 1.75%), over_limit (a current table over    ``FAIL current density``, exit 1 each
+                           70%)                                           (runs/bist_grid.rst)
+scripts/xcheck.sh          copies of run 12's netlist with RESET_B of     308 and 4 flops unknown, exit 1 each
+(flops)                    u_mbist.running, then of u_config.table_valid  (runs/netlist_checks.rst)
+                           tied to 1'b1
+scripts/netlist_bist_tap   run 12's netlist with D of u_mbist.failed      1 and 2 of 90 checks failed, exit 1 each
+.sh                        tied to 1'b0; a wrong expected IDCODE          (runs/netlist_checks.rst)
+scripts/handoff.sh         tests/cases/handoff (a truncated LEF, a        each read-back prints FAIL, exit 1
+read-backs                 Liberty file without the cell, a netlist with  (tests/cases/handoff/README.rst)
+                           an unknown cell, an SDC with clocks only, a
+                           GDS with another top cell, a tap list short
+                           of a tap, a SPEF of one net)
+tests/unit/run_mutant      a copy of the scan engine's unit bench         ``PASS (expected FAIL)`` for both mutants,
+_checks.sh                 without the two new checks                     exit 1 (runs/mutants.rst)
+flow/global_route.tcl      tests/cases/own/high_guide.tcl on run 13's     ``1 route guides above Metal5``, the stage
+guide check                global-route database (one guide added on      stops
+                           TopMetal1)
+flow/views.tcl abstract    run 12's abstract LEF with the outline         ``abstract: no obstruction over the whole
+cut                        obstruction's top edge at 1,967 um (the        outline found``, exit 1
+                           stage's lines run alone in tclsh)
 flow/cts_sram.tcl SRAM     the check's loop run alone on run 8's tree     ``g_bank\[0\].u_overlay.u_sram/A_CLK is
 feed check                 database, whose west banks were clocked by     not clocked through the SRAM feed``, exit 1
                            a clone of the SRAM root on core_clk           (on run 10's tree database it passes)
@@ -57,12 +77,13 @@ flow/congestion_map.tcl    a missing database; the tree database (no      ``data
 flow/congestion_map.py     a missing grid file                            ``grid file ... not found``, exit 1
 =========================  =============================================  =============================================
 
-The bad netlists of the two simulations were made from the netlists named
-in the table by a one-line edit in a scratch folder and are not kept. The
-four-state check found only output registers with a missing reset: with
-each of 168 control registers' reset tied off in turn, only the five output
-registers failed, because the clocks run during reset and reload the rest
-(a weakness of the check, listed in the README).
+The bad netlists of the simulations were made from the netlists named in
+the table by a one-line edit in a scratch folder and are not kept. Until
+this milestone the four-state check found only output registers with a
+missing reset: with each of 168 control registers' reset tied off in turn,
+only the five output registers failed, because the clocks run during reset
+and reload the rest. It now also requires every flop outside a listed set
+of data registers to be known after reset (runs/netlist_checks.rst).
 
 On run 5's final netlist (84,031 cells, chains stitched), the scan shift
 simulation passed all eight chains and the four-state simulation passed

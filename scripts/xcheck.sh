@@ -20,10 +20,18 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # ============================================================================
+# Flop probes
+# ============================================================================
+
+python3 "$root/tests/xcheck/flop_probes.py" --netlist "$netlist" \
+  --exempt "$root/tests/xcheck/unreset_registers.txt" --output "$work/flop_probes.svh" \
+  || { echo "xcheck: FAIL (no flop probes for $netlist)"; exit 1; }
+
+# ============================================================================
 # Build
 # ============================================================================
 
-iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o "$work/xcheck.vvp" \
+iverilog -g2012 -DFUNCTIONAL -I "$work" -s xcheck_tb -o "$work/xcheck.vvp" \
   "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
   "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
@@ -37,6 +45,7 @@ iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o "$work/xcheck.vvp" \
 
 status=0
 vvp -n "$work/xcheck.vvp" > "$work/xcheck.log" 2>&1 || status=$?
+grep '^unknown flop' "$work/xcheck.log" | head -40 || true
 grep '^xcheck' "$work/xcheck.log" || true
 
 if [ "$status" -ne 0 ] || ! grep -q '^xcheck: PASS' "$work/xcheck.log"; then

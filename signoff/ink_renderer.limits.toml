@@ -90,3 +90,11 @@ figure = "die_aspect"
 value  = "die_width_um / die_height_um"
 min    = 1.49
 max    = 1.51
+
+# Outline at RTL freeze: the 3:2 die that 52% utilization gives for the
+# frozen design's cell and macro area (2,952 x 1,968 um); 5,650,000 um2
+# would be 53%
+[[goal]]
+figure = "die_area_um2"
+min    = 5650000
+max    = 5810000

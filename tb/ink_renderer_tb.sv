@@ -115,6 +115,9 @@ module ink_renderer_tb;
   endfunction
 
   task automatic finish_run();
+    if (ink_tb_pkg::combined_count != 0)
+      fail($sformatf("%0d SRAM accesses both wrote and read, the first in %s at %0.2f ns",
+                     ink_tb_pkg::combined_count, ink_tb_pkg::combined_path, ink_tb_pkg::combined_time));
     if (error_count > 0) begin
       $display("BENCH FAIL: %0d mismatches in test %s", error_count, test_name);
     end
@@ -449,6 +452,7 @@ module ink_renderer_tb;
   always @(negedge core_clk) begin
     check_output();
     drive_pair();
+    ink_tb_pkg::access_check = model_rst_n;
   end
 
   // ==========================================================================

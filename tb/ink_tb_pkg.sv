@@ -28,9 +28,38 @@ package ink_tb_pkg;
     return result;
   endfunction
 
+  // ==========================================================================
+  // Access monitor
+  // ==========================================================================
+
+  // Every access of a model passes through fault_hits, once for a read or a
+  // write and twice for an access that both writes and reads. No functional
+  // request sets WEN and REN together, so a second call from the same macro
+  // at the same time is counted as a fault. The bench enables the count only
+  // after core reset has acted.
+  bit          access_check   = 1'b0;
+  int unsigned combined_count = 0;
+  string       combined_path  = "";
+  realtime     combined_time  = 0.0;
+  string       access_path    = "";
+  realtime     access_time    = -1.0;
+
+  function automatic void note_access(string path);
+    if (access_check && $realtime == access_time && path == access_path) begin
+      if (combined_count == 0) begin
+        combined_path = path;
+        combined_time = $realtime;
+      end
+      combined_count++;
+    end
+    access_path = path;
+    access_time = $realtime;
+  endfunction
+
   function automatic bit fault_hits(string path, int unsigned address);
     string plain;
     int    span;
+    note_access(path);
     if (!fault_armed || address != fault_address)
       return 1'b0;
     plain = plain_path(path);

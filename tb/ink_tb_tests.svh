@@ -243,26 +243,39 @@
 
   byte unsigned coverage_first [PANEL_PIXELS];
 
+  // A prefetch dot is sent this many cycles before the first pair of word 3
+  // of its row, and the dot of row k k cycles later, so that the merge of
+  // word 4 passes the slice 0 read of that word. On the present RTL rows 3
+  // and 4 are granted three cycles after the fetch command (write shown in
+  // the read data cycle) and rows 5 and 6 five cycles after it (word held,
+  // pair not yet visited). A change of latency moves these rows.
+  localparam int PREFETCH_LEAD = 104;
+
   task automatic test_collisions();
-    int first_low;
-    int first_high;
-    int defer_low;
-    int defer_high;
-    int timed_low;
-    int timed_high;
-    int dots;
-    int p;
-    int wrong;
-    int checked;
-    int expected;
+    int  first_low;
+    int  first_high;
+    int  defer_low;
+    int  defer_high;
+    int  timed_low;
+    int  timed_high;
+    int  dots;
+    int  prefetch_low;
+    int  prefetch_high;
+    int  p;
+    int  wrong;
+    int  checked;
+    int  expected;
+    real frame_start;
     begin_case("collisions", 3.0e6);
-    first_low  = int'(case_params[8]);
-    first_high = int'(case_params[9]);
-    defer_low  = int'(case_params[10]);
-    defer_high = int'(case_params[11]);
-    timed_low  = int'(case_params[12]);
-    timed_high = int'(case_params[13]);
-    dots       = int'(case_params[14]);
+    first_low     = int'(case_params[8]);
+    first_high    = int'(case_params[9]);
+    defer_low     = int'(case_params[10]);
+    defer_high    = int'(case_params[11]);
+    timed_low     = int'(case_params[12]);
+    timed_high    = int'(case_params[13]);
+    dots          = int'(case_params[14]);
+    prefetch_low  = int'(case_params[15]);
+    prefetch_high = int'(case_params[16]);
     fill_base(origin_y + first_low, origin_y + first_high);
     start_raster();
     configure_window();
@@ -286,6 +299,14 @@
       wait_core($urandom_range(143, 0));
       send_segment();
     end
+
+    // Dots on pixels 66 and 67 swept over the prefetch of word 4
+    send_segment();
+    wait_pen_drained();
+    wait_line(0);
+    frame_start = sof_time;
+    for (int row = prefetch_low; row < prefetch_high; row++)
+      send_at(pair_time(frame_start, 48, row) - (PREFETCH_LEAD - (row - prefetch_low)) * core_period);
 
     wait_settled(60);
     check_panel("collisions");
@@ -312,6 +333,19 @@
       end
     end
     note($sformatf("defer: %0d ink pixels checked, %0d wrong", checked, wrong));
+
+    // One merge write raises both pixels of the pair, and a visit reads the
+    // pair from one buffered word, so both run one waveform from one frame.
+    wrong = 0;
+    for (int y = origin_y + prefetch_low; y < origin_y + prefetch_high; y++) begin
+      p = pixel_index(origin_x + 66, y);
+      if (starts[p] != 1 || starts[p + 1] != 1 || record_frame[p] != record_frame[p + 1]) begin
+        wrong++;
+        fail($sformatf("prefetch: pixels (%0d,%0d) and (%0d,%0d): %0d and %0d black resets, first codes in frames %0d and %0d",
+                       origin_x + 66, y, origin_x + 67, y, starts[p], starts[p + 1], record_frame[p], record_frame[p + 1]));
+      end
+    end
+    note($sformatf("prefetch: %0d pixel pairs checked, %0d wrong", prefetch_high - prefetch_low, wrong));
   endtask
 
   // ==========================================================================

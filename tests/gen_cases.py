@@ -298,6 +298,11 @@ def strokes():
 
 COLLISION_ROWS = dict(first=(1, 7), defer=(9, 15), timed=(16, VISIBLE_ROWS))
 
+# A dot between pixels 66 and 67 covers nibbles 2 and 3 of word 4, which
+# lies in bank 0, and no other pixel. Rows 0 to 8 are free there.
+PREFETCH_ROWS = (0, 9)
+PREFETCH_X = 67.0
+
 
 def collisions():
     case = Case("collisions", STANDARD)
@@ -330,9 +335,22 @@ def collisions():
         case.stroke([(rng.uniform(2, 253), rng.uniform(18, 20), rng.randint(0, 1023))])
         case.end()
 
+    # One dot a row on the pixel pair of PREFETCH_X, timed by the bench
+    # against the prefetch of word 4
+    case.curve(0x08)
+    case.end()
+    for row in range(*PREFETCH_ROWS):
+        before = case.model.coverage.copy()
+        case.stroke([(PREFETCH_X, row + 0.5, 0)])
+        changed = sorted(zip(*(case.model.coverage != before).nonzero()))
+        assert changed == [(row, 66), (row, 67)], changed
+        assert case.model.coverage[row, 66] == case.model.coverage[row, 67] != 0
+        case.end()
+
     for low, high in COLLISION_ROWS.values():
         case.params += [low, high]
     case.params.append(count)
+    case.params += list(PREFETCH_ROWS)
     return case
 
 

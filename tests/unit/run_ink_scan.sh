@@ -10,6 +10,7 @@ build=${BUILD_DIR:-$root/build/scan/unit}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 tests=${TESTS-"basic coherence display table gap clear enable cut reset"}
 seed=${SEED:-1}
+jobs=${JOBS:-4}
 
 mkdir -p "$build"
 
@@ -17,7 +18,7 @@ mkdir -p "$build"
 # Build
 # ============================================================================
 
-verilator --binary --timing --assert -DFUNCTIONAL -O2 -j 4 \
+verilator --binary --timing --assert -DFUNCTIONAL -O2 -j "$jobs" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   --top-module tb_ink_scan -Mdir "$build/obj" -o tb_ink_scan \
   "$root/rtl/ink_pkg.sv" \

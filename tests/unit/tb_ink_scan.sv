@@ -621,6 +621,9 @@ module tb_ink_scan;
   bit clear_running;
   int clear_address;
 
+  scan_req_t last_defer_req;
+  bit        merge_write_cycle;
+
   always @(posedge clk) begin
     int e;
     e = cycle + 1;
@@ -633,6 +636,7 @@ module tb_ink_scan;
       defer_rdata_valid <= 1'b0;
       defer_rdata       <= '0;
       defer_wb          <= '0;
+      last_defer_req     = '0;
     end else begin
       // Read data of the previous edge, registered at this one
       for (int b = 0; b < 4; b++) begin
@@ -722,7 +726,23 @@ module tb_ink_scan;
       for (int b = 0; b < 4; b++) begin
         slice_wb[b] <= '0;
       end
-      defer_wb <= '0;
+
+      // The defer request registers of ink_bank_ctrl load in every merge
+      // write cycle and at every scan defer request, and keep their contents
+      // otherwise. Only valid tells a write from stale contents.
+      defer_wb.valid <= 1'b0;
+      merge_write_cycle = 1'b0;
+      for (int s = 0; s < 8; s++) begin
+        if (rmw_valid[s] && rmw_grant[s] + 4 == e) begin
+          merge_write_cycle = 1'b1;
+        end
+      end
+      if (merge_write_cycle || last_defer_req.valid) begin
+        defer_wb.valid <= last_defer_req.valid & last_defer_req.write;
+        defer_wb.addr  <= last_defer_req.addr;
+        defer_wb.data  <= last_defer_req.din;
+        defer_wb.bm    <= last_defer_req.bm;
+      end
       for (int s = 0; s < 8; s++) begin
         if (rmw_valid[s] && rmw_grant[s] + 3 == e) begin
           rmw_cov_wr[s] = '0;
@@ -1012,6 +1032,40 @@ module tb_ink_scan;
     end
     defer_buffer_valid[k] = 1'b1;
     defer_buffer_addr[k]  = addr;
+  endtask
+
+  // ==========================================================================
+  // Engine state checks
+  // ==========================================================================
+
+  // These read the engine's internal state, which only this unit bench may
+  // do. They cover rules that leave no trace at the ports of ink_renderer.
+  bit was_suspended;
+  int suspends_on_schedule;
+  int stale_matches;
+
+  task automatic check_engine_state();
+
+    // Scheduled defer write-backs are cancelled on scan_suspend
+    if (was_suspended && defer_resv) begin
+      fail("defer_resv in the cycle after a cycle with scan_suspend");
+    end
+    if (scan_suspend && !was_suspended && u_engine.schedule[2]) begin
+      suspends_on_schedule++;
+    end
+    was_suspended = scan_suspend;
+
+    // A defer buffer takes bits from defer_wb only when it shows a write
+    if (u_engine.g_buffer[0].snoop && !defer_wb.valid) begin
+      fail($sformatf("defer buffer 0 snooped defer_wb at address %0d with no write shown", defer_wb.addr));
+    end
+    if (u_engine.g_buffer[1].snoop && !defer_wb.valid) begin
+      fail($sformatf("defer buffer 1 snooped defer_wb at address %0d with no write shown", defer_wb.addr));
+    end
+    if (!defer_wb.valid && defer_wb.addr == u_engine.defer_address[0]
+        && (u_engine.defer_held[0] || u_engine.preload[0] || u_engine.load[0])) begin
+      stale_matches++;
+    end
   endtask
 
   // ==========================================================================
@@ -1473,8 +1527,11 @@ module tb_ink_scan;
         if (drv_valid !== 1'b0 || drv_code !== 4'd0) begin
           fail("outputs not cleared in reset");
         end
+        was_suspended = 1'b0;
       end else begin
         check_scan_accesses();
+        check_engine_state();
+        last_defer_req = defer_req;
         if (scan_quiet && scan_suspend) begin
           quiet_seen = 1'b1;
         end
@@ -1546,10 +1603,25 @@ module tb_ink_scan;
   // Window clear as ink_bank_ctrl runs it
   int quiet_latency;
 
-  task automatic window_clear();
+  task automatic window_clear(bit on_schedule = 1'b0);
     int start;
     stop_traffic();
     next_cycle();
+
+    // Raise scan_suspend in the cycle in which a group's defer write-back
+    // would reserve, the last cycle in which it can still be cancelled
+    if (on_schedule) begin
+      start = cycle;
+      while (u_engine.schedule[1] !== 1'b1) begin
+        next_cycle();
+        if (cycle - start > 4000) begin
+          fail("no defer write-back scheduled to aim the clear at");
+          break;
+        end
+      end
+      next_cycle();
+    end
+
     scan_suspend = 1'b1;
     start = cycle;
     while (!scan_quiet) begin
@@ -1677,6 +1749,9 @@ module tb_ink_scan;
     origin_column  = 4;
     line_pairs     = 136;
     quiet_latency  = 0;
+    was_suspended  = 1'b0;
+    suspends_on_schedule = 0;
+    stale_matches  = 0;
 
     // The gap test has no pairs outside the window, so the gap is blanking
     if (test_name == "gap") begin
@@ -1850,9 +1925,19 @@ module tb_ink_scan;
           next_cycle();
         end
         window_clear();
+        traffic_on = 1'b1;
+        wait_frames(3);
+        // Clear in the first cycle of a group's defer write-back
+        while (!(line_number == ORIGIN_Y + 60 && line_pair == 20)) begin
+          next_cycle();
+        end
+        window_clear(1'b1);
         wait_frames(3);
         settle();
         final_checks();
+        if (suspends_on_schedule == 0) begin
+          fail("no scan_suspend rose with a defer write-back due");
+        end
       end
 
       "enable": begin
@@ -1932,7 +2017,9 @@ module tb_ink_scan;
              phase_writes, phase_write_pixels, defer_writes, defer_write_bits, table_writes);
     $display("  %0d window pairs passed through, quiet after %0d cycles",
              passes_in_window, quiet_latency);
-    $display("  %0d restarts from phase 15", restarts);
+    $display("  %0d restarts from phase 15, %0d suspends with a defer write-back due,", restarts,
+             suspends_on_schedule);
+    $display("  %0d cycles of stale defer_wb at the address of defer buffer 0", stale_matches);
     $display("  rises in held words: %0d defer sets, %0d after phase 1 (C2), %0d after a restart (C3),",
              seen_defer_set, seen_after_visit, seen_restart_rise);
     $display("  %0d one edge after the read (C6), %0d at phase 1 before the visit (C1), %0d forwarded (C7)",

@@ -11,9 +11,9 @@ module xcheck_tb;
   localparam real TCK_PERIOD  = 50.0;
 
   // Minimum reset lengths in cycles of each reset's own clock
-  localparam int CORE_RESET_CYCLES = 8;
-  localparam int PEN_RESET_CYCLES  = 4;
-  localparam int TCK_RESET_CYCLES  = 4;
+  localparam int CORE_RESET_CYCLES = 12;
+  localparam int PEN_RESET_CYCLES  = 3;
+  localparam int TCK_RESET_CYCLES  = 1;
 
   localparam real RUN_TIME = 3000.0;
 
@@ -117,6 +117,16 @@ module xcheck_tb;
   end
 
   // ==========================================================================
+  // Flop state
+  // ==========================================================================
+
+  // Generated per netlist. Every flop outside the exempt registers must
+  // hold a known value once the block has run out of reset with known
+  // inputs. A register that lost its reset and holds its value stays
+  // unknown here even when no output shows it yet.
+  `include "flop_probes.svh"
+
+  // ==========================================================================
   // End
   // ==========================================================================
 
@@ -124,6 +134,8 @@ module xcheck_tb;
   // This shows that the cell models clock at all, so that a netlist frozen
   // at its reset values cannot pass.
   logic alive;
+  int   unknown_flops;
+  int   exempt_unknown;
 
   initial begin
     #(RUN_TIME);
@@ -142,11 +154,15 @@ module xcheck_tb;
       $display("xcheck: FAIL, a pixel pair did not reach drv_valid after 7 cycles");
       $fatal(1);
     end
-    if (unknowns != 0) begin
-      $display("xcheck: FAIL, %0d of %0d samples unknown", unknowns, samples);
+    check_flops(unknown_flops, exempt_unknown);
+    $display("xcheck: %0d of %0d checked flops unknown, %0d of %0d exempt flops unknown",
+             unknown_flops, CHECKED_FLOPS, exempt_unknown, EXEMPT_FLOPS);
+    if (unknowns != 0 || unknown_flops != 0) begin
+      $display("xcheck: FAIL, %0d of %0d output samples and %0d flops unknown", unknowns, samples, unknown_flops);
       $fatal(1);
     end
-    $display("xcheck: PASS, %0d samples of the control outputs, none unknown", samples);
+    $display("xcheck: PASS, %0d samples of the control outputs and %0d flops, none unknown",
+             samples, CHECKED_FLOPS);
     $finish;
   end
 

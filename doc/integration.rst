@@ -1,0 +1,480 @@
+.. ============================================================================
+.. integration.rst : placing and connecting ink_renderer in the chip
+.. ============================================================================
+
+==============================
+ink_renderer integration notes
+==============================
+
+1 Block
+=======
+
+ink_renderer is the pen ink renderer of the e-paper display controller. It
+takes pen samples from the touch controller on a 64-bit stream, draws them
+into a 256 x 128 pixel ink window held in eleven SRAMs, and replaces the
+display pipeline's drive codes for the window pixels that run an ink
+waveform. It is delivered as one flat hard block in IHP SG13G2 at 116 MHz,
+with full scan, memory BIST and a JTAG TAP.
+
+The figures in these notes are those of run 12, the last complete layout.
+Run 12 is not signed off. Six antenna nets, slew on 39 pins and capacitance
+on 14 pins at the slow corner, and the BIST power comparison of section 3.4
+are open.
+
+1.1 Outline
+-----------
+
+The origin is the south-west corner of the die. The outline and its main
+figures are given below.
+
+==================  ================================================================
+Figure              Run 12
+==================  ================================================================
+Die                 2,952 x 1,968 um (3:2)
+Core                x 30.24 to 2,921.76 um, y 30.24 to 1,935.36 um
+                    (2,891.52 x 1,905.12 um, 504 rows)
+Keep-out            x 2,602 to 2,952 um, y 1,668 to 1,968 um (350 x 300 um)
+Standard cells      77,411 cells (1,330,804 um2) and 205,068 filler cells
+SRAM macros         11 (1,449,899 um2)
+Utilization         51.3% of the core less the keep-out
+==================  ================================================================
+
+1.2 Keep-out and metal stack
+----------------------------
+
+The keep-out at the north-east corner is reserved for the PLL. The block
+places no row, cell, signal wire or supply shape in it on any layer below
+TopMetal2, and uses no TopMetal2 anywhere, so the chip may use every layer
+inside the keep-out. In run 12 the layout check found 0 instances and 0
+shapes below TopMetal2 in the keep-out and 0 shapes on TopMetal2 or TopVia2
+in the block, and a read of the GDS found only the cell boundary inside the
+keep-out.
+
+Over the rest of the block the chip may route on TopMetal2 only. The block
+uses the metal stack as follows.
+
+===========  ==================================================  ====================
+Layer        Use in the block                                    Chip over the block
+===========  ==================================================  ====================
+Metal1       standard-cell rails and pins                        no
+Metal2       signals, north and south pins                       no
+Metal3       signals, west pins                                  no
+Metal4       signals, SRAM supply pins                           no
+Metal5       signals, east-west supply straps                    no
+TopMetal1    north-south supply straps and the ten supply taps   no
+TopMetal2    not used                                            signals and supplies
+===========  ==================================================  ====================
+
+TopMetal1 carries the block's grid and is reached only at the taps of section
+3.1. No signal of run 12 lies above Metal5 and no supply shape above
+TopMetal1.
+
+2 Pins
+======
+
+Each signal pin is a 0.26 x 1.0 um rectangle at the die edge, on Metal2 on
+the north and south edges and on Metal3 on the west edge, at a pitch of
+4.8 um. The east edge has no pin. Within a group the ports run in bus order,
+west to east on the north and south edges and south to north on the west
+edge. The abstract obstructs all layers up to TopMetal1 inside the outline,
+so the chip reaches each pin from outside the block on the pin's layer.
+
+The pins are grouped by interface as listed below. The positions are the
+pin centres along the edge.
+
+====================  ====================================  ======  =========  =====  =========================
+Interface             Ports, in order                       Edge    Layer      Pins   Centres, run 12 (um)
+====================  ====================================  ======  =========  =====  =========================
+Pen stream            pen_clk, pen_rst_n, pen_valid,        west    Metal3     68     y 1,059.24 to 1,380.96
+                      pen_ready, pen_data[0] to [63]
+Pixel stream          pix_valid, pix_sof, pix_sol,          south   Metal2     22     x 1,425.60 to 1,526.40
+                      pix_level, pix_code, drv_valid,
+                      drv_sof, drv_sol, drv_code
+Scan                  test_mode, scan_en, scan_in[0] to     north   Metal2     18     x 1,140.00 to 1,221.60
+                      [7], scan_out[0] to [7]
+TAP                   tck, tms, tdi, tdo, trst_n            north   Metal2     5      x 1,820.64 to 1,839.84
+Core clock, reset     core_rst_n, core_clk                  north   Metal2     2      x 2,592.48 and 2,597.28
+Supply taps           VDD_tap0 to 4, VSS_tap0 to 4          south,  TopMetal1  10     section 3.1
+                                                            west
+====================  ====================================  ======  =========  =====  =========================
+
+The centre of the core_clk pin lies 4.72 um west of the keep-out, so a clock
+from the PLL there reaches it along the north edge. The ports and their
+functions are given in the ink_renderer interface, section 1.
+
+3 Power
+=======
+
+3.1 Supply taps
+---------------
+
+The grid has Metal1 rails, Metal5 straps from west to east (2.2 um wide at a
+45.36 um pitch) and TopMetal1 straps from south to north (14 um wide at a
+60.48 um pitch, 48 of each net), with VDD and VSS straps in pairs. It is fed
+only through ten TopMetal1 block pins. Three VDD and three VSS taps lie on
+the south edge, centred on 0.25, 0.50 and 0.75 of the die width, with VDD
+west and VSS east of a 20 um gap. Two of each lie on the west edge at 0.12
+and 0.24 of the die height, with VSS 30 um above VDD.
+
+A south tap is a 330 x 26.6 um bar in the core margin, and the TopMetal1
+straps of its net above it are extended down onto it. A west tap is a 20 um
+wide bar from the edge to the nearest TopMetal1 strap of its net, and each
+VDD bar passes the first VSS strap through a gap. The Metal5 straps carry
+the current east to the TopMetal1 straps that no tap feeds. The pins of
+run 12 are listed below.
+
+==========  =====  ======  ==========================  ==========================================
+Pin         Net    Edge    Pin box x, y (um)           TopMetal1 straps fed, run 12
+==========  =====  ======  ==========================  ==========================================
+VDD_tap0    VDD    west    0 to 10, 226.16 to 246.16   1, bar from x = 0 to 67.24 um
+VSS_tap0    VSS    west    0 to 10, 256.16 to 276.16   1, bar from x = 0 to 47.24 um
+VDD_tap1    VDD    west    0 to 10, 462.32 to 482.32   1, bar from x = 0 to 67.24 um
+VSS_tap1    VSS    west    0 to 10, 492.32 to 512.32   1, bar from x = 0 to 47.24 um
+VDD_tap2    VDD    south   398 to 728, 0 to 26.6       5
+VSS_tap2    VSS    south   748 to 1,078, 0 to 26.6     6
+VDD_tap3    VDD    south   1,136 to 1,466, 0 to 26.6   6
+VSS_tap3    VSS    south   1,486 to 1,816, 0 to 26.6   5
+VDD_tap4    VDD    south   1,874 to 2,204, 0 to 26.6   5
+VSS_tap4    VSS    south   2,224 to 2,554, 0 to 26.6   5
+==========  =====  ======  ==========================  ==========================================
+
+3.2 Connection to the pad ring
+------------------------------
+
+The pad ring's supply arrives at the south-west corner, which the taps face.
+The chip runs VDD and VSS from the pad ring to each of the ten pins at the
+block edge, and all ten must be connected. The block's IR analysis takes
+each tap as an ideal source, and its budget of section 3.3 is the whole
+drop allowed to the block, measured from its taps. Any drop in the chip's
+feed from the pad ring to the taps therefore comes on top of the block's
+figures. At the fast-ink burst of section 3.4 the block draws
+69.15 mW / 1.2 V = 57.6 mA on average on each rail (run 12).
+
+3.3 IR drop and current density
+-------------------------------
+
+Static IR drop must stay within 2% per rail at 1.25 times peak power, which
+is 1.6% (19 mV of 1.2 V) at the peak power that sign-off measures. DC
+current density on each supply wire and via must stay under 70% of the
+technology LEF's limit. The figures of run 12 at the fast-ink burst are
+given below.
+
+===========================  ===================  ===================================================
+Figure                       Limit                Run 12
+===========================  ===================  ===================================================
+Static IR drop, VDD          1.6% (19 mV)         0.43% (5.16 mV) at (2466, 351) um
+Static IR drop, VSS          1.6% (19 mV)         0.43% (5.14 mV) at (1141, 1141) um
+Current density, worst       70% of LEF limit     27.7% (VDD, Metal1)
+Static IR drop, BIST run     1.6% (19 mV)         not measured
+===========================  ===================  ===================================================
+
+The worst current density of each supply layer in run 12 is given below as
+a share of the technology LEF's limit. The via figures are per cut.
+
+===========  ============  =========================================
+Layer        LEF limit     Run 12, worst of VDD and VSS
+===========  ============  =========================================
+Metal1       1 mA/um       0.277 mA/um, 27.7% (VDD)
+Via1-Via4    0.4 mA        0.0424 mA, 10.6% (VSS)
+Metal4       2 mA/um       0.0312 mA/um, 1.6% (VSS)
+Metal5       2 mA/um       0.257 mA/um, 12.9% (VSS)
+TopVia1      1.4 mA        0.0454 mA, 3.2% (VSS)
+TopMetal1    15 mA/um      0.361 mA/um, 2.4% (VDD)
+===========  ============  =========================================
+
+3.4 Power
+---------
+
+Peak power is the fast-ink burst of the testbench's workload run, with all
+lanes writing, every window pixel in transition and all SRAMs active. The
+BIST run is the memory BIST in mode mbist. Both were measured on the final
+netlist of run 12 at the typical corner (typ_1p20V_25C) with activity from a
+simulation without cell delays, so glitch power is left out.
+
+=========================  ==============================  ==============================
+Figure (mW)                Fast-ink burst, run 12          BIST run, run 12
+=========================  ==============================  ==============================
+Total                      69.15                           65.44
+Clock network              29.68                           21.98
+Sequential                 18.17                           9.29
+Combinational              10.96                           2.72
+SRAM macros                10.35                           31.46
+Leakage                    0.024                           0.024
+Activity window            153.1 to 371.7 us of the        105 to 225 us of the BIST test
+                           workload test                   (BIST groups 0 to 2)
+=========================  ==============================  ==============================
+
+The BIST run draws less in total than the burst, but its SRAM power is 3.04
+times the burst's, against the specification's rule that it draw no more.
+This comparison is open, and the IR drop under the BIST run's activity has
+not been measured on run 12.
+
+4 Clocks, resets and test
+=========================
+
+4.1 Clocks
+----------
+
+The three clocks are asynchronous to each other. Their sources and periods
+are given below.
+
+=========  ===============================  ==============  =============  =========
+Clock      Source                           Pin             func, mbist    shift
+=========  ===============================  ==============  =============  =========
+core_clk   panel pixel-clock PLL            north, beside   8.62 ns        50 ns
+                                            the keep-out
+pen_clk    touch controller                 west            20 ns          50 ns
+tck        JTAG                             north           50 ns          50 ns
+=========  ===============================  ==============  =============  =========
+
+Each port budget of section 4.3 is counted from the rising edge of its clock
+at the block's registers, taken at the mean clock arrival of the registers
+that the ports reach. The arrivals below are counted from the block's clock
+pin and include its tree. A chip flop that exchanges data with the block and
+is clocked at the same moment as these registers sees the budgets unchanged,
+and any difference between the two comes off the budgets. The spread is the
+largest distance of one port register from the mean at the slow corner.
+
+=========  ===========  ===========  ===========  ===============  ==============
+Clock      Slow (ns)    Typical      Fast (ns)    Spread, slow     Port registers
+                        (ns)                      (ns)
+=========  ===========  ===========  ===========  ===============  ==============
+core_clk   3.311        2.118        1.462        0.349            36
+pen_clk    1.072        0.684        0.457        0.050            436
+tck        0.784        0.498        0.337        0.026            21
+=========  ===========  ===========  ===========  ===============  ==============
+
+All arrivals are those of run 12 in mode func.
+
+4.2 Resets
+----------
+
+Each domain has an active-low reset pin (core_rst_n, pen_rst_n, trst_n). A
+reset is asserted asynchronously and released through a two-stage
+synchronizer in its clock, so the domain leaves reset after the second
+rising edge that follows the pin's release. The minimum lengths below are
+derived in the ink_renderer specification, section 2.2, and hold at the
+nominal clock periods.
+
+===========  ===========  ==========================================
+Reset        Minimum      Equivalent
+===========  ===========  ==========================================
+core_rst_n   100 ns       12 core_clk cycles (5 pen_clk, 2 tck)
+pen_rst_n    43.1 ns      3 pen_clk cycles (7 core_clk)
+trst_n       34.5 ns      1 tck cycle
+===========  ===========  ==========================================
+
+tck must run while core_rst_n is asserted, or the TAP cannot see the core
+reset. When tck is stopped, trst_n must be asserted together with
+core_rst_n. Each reset may otherwise be asserted alone or with the others,
+in any state.
+
+4.3 Modes and port budgets
+--------------------------
+
+The sign-off modes are set by two pins and by the BIST engine, as listed
+below.
+
+=======  =========  =======  ======================  =========================================
+Mode     test_mode  scan_en  SRAM inputs             Clocks
+=======  =========  =======  ======================  =========================================
+func     0          0        functional              core_clk 116 MHz, pen_clk 50 MHz, tck 20 MHz
+shift    1          free     disabled                all three at 20 MHz
+mbist    0          0        from the BIST engine    as func
+=======  =========  =======  ======================  =========================================
+
+The budgets below are the delays outside the block, in ns, as the
+constraints of each mode set them. Each input is timed for setup with the
+delay given and for hold with 0 ns, and each output likewise. A reset is
+also bounded by the delay in parentheses from its pin to the registers of
+its domain, and has no hold check. All paths are timed on the rising edge
+of the clock named, with 0.25 ns of setup and 0.05 ns of hold uncertainty,
+5% derates on cells and nets, sg13g2_buf_4 driving each input and 20 fF on
+each port.
+
+=======================  ==========  =====  ==================  ==================
+Ports                    Clock       Dir    func, mbist (ns)    shift (ns)
+=======================  ==========  =====  ==================  ==================
+pix_*                    core_clk    in     3.9                 25
+drv_*                    core_clk    out    4.3                 25
+pen_valid, pen_data      pen_clk     in     8.0                 25
+pen_ready                pen_clk     out    8.0                 25
+tms, tdi                 tck         in     25                  25
+tdo                      tck         out    25                  25
+scan_in[0] to [6]        core_clk    in     4.31                25
+scan_out[0] to [6]       core_clk    out    4.31                25
+scan_in[7]               pen_clk     in     10                  25
+scan_out[7]              pen_clk     out    10                  25
+scan_en                  core_clk,   in     held at 0           25 on each clock
+                         pen_clk
+core_rst_n               core_clk    in     4.31 (8.62)         25 (50)
+pen_rst_n                pen_clk     in     10 (20)             25 (50)
+trst_n                   tck         in     25 (50)             25 (50)
+test_mode                static      in     held at 0           held at 1
+=======================  ==========  =====  ==================  ==================
+
+test_mode and scan_en must be 0 in functional operation.
+
+4.4 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures 0001 and is reset to IDCODE. Registers shift least significant bit
+first. The instructions are listed below.
+
+=======  ============  ========  ======================================================
+IR       Instruction   DR bits   Captures
+=======  ============  ========  ======================================================
+0001     IDCODE        32        0x1C8A_0001
+0100     MBIST_CTRL    8         {7'b0, pending}, and Update-DR with bit 0 at 1 sends
+                                 one BIST start request
+0101     MBIST_STATUS  32        BIST status (section 4.6)
+0110     INK_STATUS    32        INK_STATUS (ink_renderer interface, section 4.2)
+others   BYPASS        1         0
+=======  ============  ========  ======================================================
+
+tdo comes from a register loaded at the rising edge of tck with the bit that
+the standard's falling-edge TDO would show next. It is therefore half a tck
+period ahead of the standard, and the chip's top-level TAP must retime it on
+the falling edge at the pad. The block's tdo path has half a tck period
+(25 ns) to that retiming flop. tdo is 0 outside Shift-IR and Shift-DR, and
+the block has no output enable for it. After trst_n rises the controller
+leaves Test-Logic-Reset no earlier than the third rising edge of tck, and
+tms is ignored at the first two edges.
+
+4.5 Scan
+--------
+
+test_mode is static and is held at 1 for scan shift and capture. With
+test_mode at 1 each reset pin drives its domain's resets directly, without
+the synchronizer, so the tester must hold the reset pins high while it
+shifts. The SRAMs are disabled at the same time and take no part in scan.
+scan_en selects shift and is also the test enable of all 225 clock gates,
+so shifting clocks all scan flops. The shift mode times both shift and
+capture at 20 MHz, and the func mode covers the capture paths at speed.
+
+Chains 0 to 6 are clocked by core_clk and chain 7 by pen_clk, so no chain
+crosses a clock domain. Chain n runs from scan_in[n] to scan_out[n]. The
+TAP's registers stay off the chains because the TAP controls the test. The
+chains of run 12 are given below.
+
+=======  ==========  ============================
+Chain    Clock       Flops, run 12
+=======  ==========  ============================
+0        core_clk    1,231
+1        core_clk    1,231
+2        core_clk    1,231
+3        core_clk    1,230
+4        core_clk    1,230
+5        core_clk    1,230
+6        core_clk    1,230
+7        pen_clk     451
+=======  ==========  ============================
+
+The chains hold 9,064 of the block's 9,187 registers. Twelve synchronizer
+first stages are on the chains, none of them at a chain end. A full load of
+the longest chain takes 1,231 shift cycles, 61.55 us at 50 ns. In run 12
+each chain of the final netlist shifted 0 and 1 through all of its flops.
+
+4.6 Memory BIST
+---------------
+
+The BIST engine runs March C- on the eleven SRAMs in four groups and takes
+17,920 access cycles plus a few cycles around each group, about 155 us at
+116 MHz. It is started and read through the TAP in the following steps.
+
+====  ============================================================  ==========================================
+Step  Action                                                        Condition
+====  ============================================================  ==========================================
+1     Disable the window (CTRL bit 0 at 0, written through the      INK_STATUS bit 0 (window_enable) is 0,
+      pen stream), write no waveform table, and wait for the ink    bit 3 (clear_busy) is 0 and bit 4
+      pipeline to go idle                                           (pipe_idle) is 1
+2     Load IR 0100 (MBIST_CTRL), shift 8 bits with bit 0 at 1       the captured bit 0 (pending) shifted out
+      and pass Update-DR                                            is 0, or the request is dropped
+3     Wait about 155 us
+4     Load IR 0101 (MBIST_STATUS) and read it until busy (bit 0)    busy reads 0
+      is 0
+5     Read the result                                               done (bit 1) is 1, refused (bit 4) and
+                                                                    abort (bit 3) are 0
+6     Rewrite the waveform table in full and clear the window       before the window is enabled again
+====  ============================================================  ==========================================
+
+fail (bit 2) at 1 shows that a compare failed. Bits 8 to 5 then give the
+index of the first failing macro (0 to 3 overlay, 4 to 7 phase, 8 defer, 9
+and 10 waveform tables) and bits 17 to 9 the address of its first failing
+read. The run tests all groups to the end after a failure. Each status bit
+reaches tck through a two-stage synchronizer within three tck cycles, so a
+word read while busy is 1 can mix old and new bits. A start that is not
+allowed is refused, and a core reset during a run stops it and sets abort.
+The run destroys the memories' contents.
+
+4.7 SRAM clock advance
+----------------------
+
+The SRAM clock pins are fed from the core_clk pin by a tree of their own and
+are clocked about 1.0 ns before the registers they exchange data with, so
+that the SRAM inputs meet hold. The advance is internal to the block and
+needs nothing from the chip beyond the single core_clk pin. Its figures on
+the routed design of run 12 are given below.
+
+=========  ======================  ======================  ======================  ===========
+Corner     A_CLK arrival (ns)      Their registers (ns)    Advance (ns)            Mean (ns)
+=========  ======================  ======================  ======================  ===========
+slow       2.402 to 2.597          3.150 to 3.525          0.726 to 1.029          0.906
+fast       1.070 to 1.204          1.394 to 1.556          0.304 to 0.446          0.383
+=========  ======================  ======================  ======================  ===========
+
+5 Hand-off views
+================
+
+5.1 Views
+---------
+
+``make handoff`` places the views of the final layout in
+``build/flow/handoff/``. They contain the following.
+
+=====================  ===========================================================================
+View                   Content
+=====================  ===========================================================================
+GDS                    the routed layout with the kit's standard-cell and SRAM layouts merged
+                       in, top cell ink_renderer, filler cells placed, no TopMetal2 or TopVia2
+Abstract LEF           CLASS BLOCK, size 2,952 x 1,968 um, the 115 signal pins and the ten
+                       tap pins (VDD_tap0 to 4, VSS_tap0 to 4) with their shapes, and
+                       obstructions on Metal1 to TopMetal1
+Liberty, slow          timing model of the block in mode func at slow_1p08V_125C (SRAMs at
+                       slow_1p08V_125C), from the routed netlist and the slow SPEF
+Liberty, typical       the same at typ_1p20V_25C, from the nominal SPEF
+Liberty, fast          the same at fast_1p32V_m40C (SRAMs at fast_1p32V_m55C), from the fast SPEF
+Netlist                the final gate-level Verilog with the stitched chains, the 11 SRAM
+                       instances and the filler cells
+SPEF                   one per corner from the final layout, nominal, slow (capacitance x 1.12)
+                       and fast (capacitance x 0.88)
+SDC                    one per mode (func, shift, mbist), with the clocks, port budgets, case
+                       analysis, uncertainties, derates and exceptions of that mode, and each
+                       budget tied to the register clock pin at its clock's mean arrival
+Tap list               the ten supply pins with net, edge and pin box, as in section 3.1
+=====================  ===========================================================================
+
+The models' port figures beside the flat sign-off figures are in
+``model_vs_flat.txt`` in the same folder. All arcs of the models are
+referred to the rising edge at the clock pin, with the block's clock tree
+inside it.
+
+5.2 Notes on the views of run 12
+--------------------------------
+
+The views of run 12 were read for these notes, and show the following
+points that the chip must allow for.
+
+- The abstract obstructs Metal1 to TopMetal1 over the whole outline, the
+  keep-out included, although the layout holds no shape there.
+- The Liberty models list the ten tap pins as plain input pins without a
+  pg_pin group, and the netlist has no supply ports.
+- The models have no arcs on scan_en and test_mode, because they are written
+  in mode func. Shift and mbist are covered by the netlist with the SPEF and
+  the SDC of those modes.
+- pen_data[47:42] and pen_data[60:56] have no arcs, because the block does
+  not read them.
+- Sign-off's DRC ran 590 KLayout rules with no marker but did not check
+  density, did not run the kit's extra rules, and took the SRAMs as black
+  boxes, as LVS did too.

@@ -1,0 +1,106 @@
+.. ============================================================================
+.. closure.rst : repair at global route, one detailed route, small ECO
+.. ============================================================================
+
+=====================================================
+Closure: repair at global route and one detailed route
+=====================================================
+
+Run 13 (build folder c1) is the first run of the closure flow. It took the
+RTL of 832b8c2 through every stage with ``make signoff-build FLOW=c1
+THREADS=8`` on the working tree that became the closure commit. Its figures
+are the flow's own. The sign-off figures of the closure flow are those of
+the clean run recorded in the run table.
+
+1 Cause
+=======
+
+Run 12's misses had one cause. The ECO stage repaired on the routed
+database, judged every net it added as a wire load model (EST-0027), and
+then routed the whole design again, so nets grew after their repair and
+new antenna violations came with them. Its report before the repair
+(5_4_eco_before_electrical.rpt, run 10's routes) already held 81 slew and
+capacitance misses, so the repair at global route had not held either.
+
+The global-route estimates were compared with the extraction on run 10's
+detailed route (5_route.odb, the same netlist in both sessions, sign-off's
+capacitance scale of 1.12 at slow in the extraction):
+
+====================================  =====================  ===================  ===============
+Figure, slow corner                   Estimate, platform RC  Estimate, fitted RC  Extracted
+====================================  =====================  ===================  ===============
+Setup WNS                             -0.055 ns              -0.721 ns            -1.163 ns
+Setup TNS                             -0.19 ns               -100.1 ns            -27.6 ns
+Slew, extracted over estimate,        0.96 / 1.37 / 2.10     0.94 / 1.06 / 1.22
+median / 90th / 99th percentile
+Slew above 0.5 ns, same                                      0.99 / 1.16 / 1.31
+====================================  =====================  ===================  ===============
+
+The slew ratios are over the 57,305 pins (59,826 with the fitted RC) that
+read more than 0.25 ns in both sessions. The estimates halved the load of
+long nets: the wire capacitance of 102 sampled nets read 1.36 times the
+estimate at the median and 1.73 times on the 30 nets above 80 fF. A clock
+gate enable in g_pair[0].u_merge, a two-pin net of about 674 um from a
+sg13g2_nor3_1, read 0.06 pF estimated and 0.16 pF extracted, with 3.18 ns
+of slew against 1.58 estimated. A least-squares fit of each net's
+extracted capacitance (run 12's final SPEF) to its routed length per layer
+(run 12's final DEF), over 36,227 nets of 20 um or more, gave the unit
+capacitance below. The platform's RC script takes Metal5 at less than half
+of the extraction, and long nets run on Metal5.
+
+======  ======================  ===================
+Layer   Platform RC script      Fitted to run 12
+======  ======================  ===================
+Metal2  0.169 fF/um             0.142 fF/um
+Metal3  0.183 fF/um             0.169 fF/um
+Metal4  0.166 fF/um             0.146 fF/um
+Metal5  0.086 fF/um             0.187 fF/um
+======  ======================  ===================
+
+With the fitted capacitance, the estimates read setup slack better than the
+extraction by at most 0.21 ns at the 1st percentile of 1,240 endpoints
+(median 0.21 ns worse, the worst case 0.52 ns better, in g_pair[2].u_merge).
+
+2 Method
+========
+
+The flow now works as follows.
+
+- Every estimate takes the fitted capacitance, scaled by 1.12 at the slow
+  corner and 0.88 at the fast one as sign-off scales the extraction
+  (layer_rc and set_flow_layer_rc).
+- Global route: design repair with a slew margin of 25% and a capacitance
+  margin of 20%, which cover the 99th-percentile slew ratio of 1.22 and the
+  ratio of 1.31 above 0.5 ns, and a wire of at most 600 um from each
+  driver; setup repair at the slow corner with a margin of 0.2 ns and hold
+  repair at both corners with 0.08 ns; a new global route; then antenna
+  repair with jumpers and diodes. A repair after the diodes stopped with
+  EST-0104 even after a new global route, so their load is left to the ECO.
+- Detailed route once.
+- ECO on the extracted routes: one antenna round with diodes on the
+  detailed routes, design repair (10% margins), hold (0.10 ns) and setup
+  (0.10 ns) repair, legalization with every unchanged cell locked, and an
+  incremental route of the touched nets only (global_route
+  -start_incremental and -end_incremental, then detailed_route, which keeps
+  every net that still has its wire). Further antenna rounds route only the
+  nets that get a diode.
+- Metal5 over the banks is open to the router (runs/metal5_banks.rst).
+
+3 Run 13
+========
+
+Run 13's global-route stage took 779 s.
+
+=========================  ====================  ====================
+Figure, slow corner        Before repair         After repair
+=========================  ====================  ====================
+Setup WNS, TNS             -1.676 ns, -242.7 ns  -0.243 ns, -0.81 ns
+Hold WNS at fast           -0.267 ns             -0.102 ns
+Slew, capacitance,         139                   0
+fanout misses
+=========================  ====================  ====================
+
+Design repair inserted 1,310 buffers in 1,136 nets (297 slew, 49
+capacitance and 905 long-wire cases), setup repair 88 buffers and 311
+resized cells, and hold repair 682 buffers. Antenna repair at global route
+found 145 violations and left none, with 73 jumpers and 96 diodes.
