@@ -277,7 +277,9 @@ foreach region [$block getRegions] {
     }
   }
 }
-result read_data_regions [expr {[llength [$block getRegions]] == 8 && $region_members > 0 && $outside_regions == 0}] \
+# One read-data region beside each SRAM's DOUT edge
+set sram_count [llength [array names sram]]
+result read_data_regions [expr {[llength [$block getRegions]] == $sram_count && $region_members > 0 && $outside_regions == 0}] \
   "[llength [$block getRegions]] regions, $region_members registers, $outside_regions outside"
 
 # ============================================================================
