@@ -100,10 +100,14 @@ $(BUILD)/5_route.sha: $(BUILD)/5_1_global_route.odb FORCE
 $(BUILD)/5_4_eco_extract.sha: $(BUILD)/5_route.odb FORCE
 	$(call stage_hash,$< flow/eco_extract.tcl flow/parasitics.tcl $(COMMON),Views)
 $(BUILD)/5_eco.sha: $(BUILD)/5_route.spef FORCE
-	$(call stage_hash,$< $(BUILD)/5_route.odb flow/eco.tcl flow/parasitics.tcl $(COMMON),ECO$(comma)Global route$(comma)Detailed route$(comma)Fill$(comma)Design repair$(comma)Timing repair$(comma)Views)
+	$(call stage_hash,$< $(BUILD)/5_route.odb flow/eco.tcl flow/eco_procs.tcl flow/parasitics.tcl $(COMMON),ECO$(comma)Global route$(comma)Detailed route$(comma)Fill$(comma)Design repair$(comma)Timing repair$(comma)Views)
 $(BUILD)/5_1_congestion.sha: $(BUILD)/5_1_global_route.odb FORCE
 	$(call stage_hash,$< flow/congestion_map.tcl flow/congestion_map.py,)
-$(BUILD)/6_final.sha: $(BUILD)/5_eco.odb FORCE
+$(BUILD)/5_5_eco_fix_extract.sha: $(BUILD)/5_eco.odb FORCE
+	$(call stage_hash,$< flow/eco_extract.tcl flow/parasitics.tcl $(COMMON),Views)
+$(BUILD)/5_eco_fix.sha: $(BUILD)/5_eco.spef FORCE
+	$(call stage_hash,$< $(BUILD)/5_eco.odb flow/eco_fix.tcl flow/eco_procs.tcl flow/parasitics.tcl $(COMMON),ECO fix$(comma)Detailed route$(comma)Fill$(comma)Views)
+$(BUILD)/6_final.sha: $(BUILD)/5_eco_fix.odb FORCE
 	$(call stage_hash,$< flow/final.tcl $(COMMON),)
 $(BUILD)/6_final_gds.sha: $(BUILD)/6_final.def FORCE
 	$(call stage_hash,$< flow/gds.py,)
@@ -175,6 +179,13 @@ $(BUILD)/5_route.spef: $(BUILD)/5_4_eco_extract.sha
 $(BUILD)/5_eco.odb: $(BUILD)/5_eco.sha
 	@$(call RUN,5_4_eco,$(OPENROAD) flow/eco.tcl)
 	@cat $(BUILD)/5_4_eco_before.rpt
+
+$(BUILD)/5_eco.spef: $(BUILD)/5_5_eco_fix_extract.sha
+	@$(call RUN,5_5_eco_fix_extract,env FLOW_EXTRACT_STAGE=5_eco $(OPENROAD) flow/eco_extract.tcl)
+
+$(BUILD)/5_eco_fix.odb: $(BUILD)/5_eco_fix.sha
+	@$(call RUN,5_5_eco_fix,$(OPENROAD) flow/eco_fix.tcl)
+	@cat $(BUILD)/5_5_eco_fix_before.rpt $(BUILD)/5_5_eco_fix_after.rpt
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/6_final.sha
 	@$(call RUN,6_1_final,$(OPENROAD) flow/final.tcl)

@@ -9,5 +9,6 @@ set_thread_count $threads
 # Extraction in a session of its own: a database written after it would
 # lose the router's patches, so the ECO stage only reads its SPEF
 source [file join [file dirname [info script]] parasitics.tcl]
-read_db $build_dir/5_route.odb
-extract_corners $build_dir/5_route
+set stage [expr {[info exists ::env(FLOW_EXTRACT_STAGE)] ? $::env(FLOW_EXTRACT_STAGE) : "5_route"}]
+read_db $build_dir/$stage.odb
+extract_corners $build_dir/$stage

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] load.tcl]
 set_thread_count $threads
 
 set ::clock_tree_built 1
-open_stage $build_dir/5_eco.odb
+open_stage $build_dir/5_eco_fix.odb
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]

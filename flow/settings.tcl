@@ -347,6 +347,18 @@ set eco_clock_buffer   sg13g2_buf_8
 set eco_pin_buffer     sg13g2_buf_4
 
 # ============================================================================
+# ECO fix
+# ============================================================================
+
+# Buffer chains on endpoints still short of the setup margin after the ECO
+# are shortened, a sg13g2_buf_1 counted at 0.10 ns of setup at slow and at
+# most 0.07 ns of hold at fast
+set eco_fix_setup_margin  0.05
+set eco_fix_hold_margin   0.10
+set eco_fix_buffer_setup  0.10
+set eco_fix_buffer_hold   0.07
+
+# ============================================================================
 # Fill
 # ============================================================================
 

@@ -37,6 +37,9 @@ Run  Record               Commit        Stage      WNS (ns)  TNS      Hold      
                           ECO again     report
 12   second_pass.rst      as run 10,    sign-off   +0.092    0        +0.084    0         0      1,330,804 um2
                           ECO margins
+13   closure.rst          99f4b80 less  sign-off   +0.040    0        +0.096    0         0      1,362,210 um2
+                          pin buffers
+14   closure.rst          99f4b80       sign-off   +0.040    0        +0.084    0         0      1,362,464 um2
 ===  ===================  ============  =========  ========  =======  ========  ========  =====  ==============
 
 Runs 5, 8, 9, 10 and 12 give sign-off's figures (TNS is the sum of the misses as

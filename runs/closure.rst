@@ -104,3 +104,39 @@ Design repair inserted 1,310 buffers in 1,136 nets (297 slew, 49
 capacitance and 905 long-wire cases), setup repair 88 buffers and 311
 resized cells, and hold repair 682 buffers. Antenna repair at global route
 found 145 violations and left none, with 73 jumpers and 96 diodes.
+
+The detailed route took 14 min 38 s with 0 violations at its end. The
+extracted routes then read setup -0.396 ns (TNS -1.57 ns) at slow, hold
+-0.009 ns at fast and one pin over its slew limit (5_4_eco_before.rpt),
+against -1.080 ns and 81 pins on run 10's routes before its ECO.
+
+The ECO of run 13 found 9 antenna nets and put 19 diodes on them, buffered
+14 nets for slew, capacitance and fanout (4 buffers), added 333 hold
+buffers and resized 25 cells for setup: 356 new cells and 755 nets
+touched, of which 409 had wires to remove. The count of cells new, resized
+or moved was also printed, but with the fill cells in it (1,877), and the
+fill is now left out of it. Run 14 is run 13 with the ECO run again with the
+clock and SRAM pin buffers of runs/electrical.rst: 371 new cells, 395 cells
+new, resized or moved, 784 nets touched and 423 wires removed. Its
+incremental detailed route took 5 min 49 s and the whole ECO stage 857 s,
+against 1,156 s for run 10's, which routed everything again.
+
+=========================  ==============  ==============  ==============
+Figure                     Run 12          Run 13          Run 14
+                           (sign-off)      (sign-off)      (sign-off)
+=========================  ==============  ==============  ==============
+Setup WNS, slow            +0.092 ns       +0.040 ns       +0.040 ns
+Hold WNS, fast             +0.084 ns       +0.096 ns       +0.084 ns
+Antenna nets               6               0               0
+Slew pins, slow            39              1               0
+Capacitance pins, slow     14              0               0
+Clock pin slew, typical    128 ps          172.6 ps        under 150 ps
+Verdict                    OPEN            FAIL            FAIL (record)
+=========================  ==============  ==============  ==============
+
+Run 14's only failing check was the record check: its cell area was 2.4%
+above run 12's recorded figure, which moves with the repairs and is
+recorded again by the clean run. The hold buffers are most of the ECO's
+cells, since the ECO repairs hold to 0.10 ns at both corners while the
+global route's estimates read hold at fast about 0.1 ns worse than the
+extraction.

@@ -1,0 +1,108 @@
+# ============================================================================
+# eco_fix.tcl : last setup endpoints, by shortening buffer chains
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] load.tcl]
+set_thread_count $threads
+
+set ::clock_tree_built 1
+open_stage $build_dir/5_eco.odb both
+set_dont_use [get_lib_cells -quiet $dont_use]
+
+set block [ord::get_db_block]
+
+source [file join [file dirname [info script]] parasitics.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
+read_corner_spefs $build_dir/5_eco
+report_corner_figures $build_dir/5_5_eco_fix_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/5_5_eco_fix_before_electrical.rpt
+
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [[$inst getMaster] getName]
+}
+set before [layout_state]
+remove_fillers
+global_route -start_incremental
+
+# ============================================================================
+# Buffer chains on failing paths
+# ============================================================================
+
+# Setup repair at global route can string long chains of single-fanout
+# rebuffer cells onto an SRAM input path (run 15: 50 sg13g2_buf_1 in series
+# ahead of g_bank[1].u_overlay A_DIN[42], 5.6 ns at slow), and the ECO's
+# repair could not undo them. For each endpoint short of the margin, the
+# chain's last buffers are removed, no more than its hold slack at the fast
+# corner allows. Path ends give their slack in seconds.
+proc chain_buffers {path_end} {
+  set chain {}
+  foreach pin [[$path_end path] pins] {
+    set inst [$pin instance]
+    if {$inst eq "NULL" || [$pin is_load]} continue
+    set cell [get_full_name $inst]
+    if {[string match rebuffer* $cell] && [llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] == 1} {
+      lappend chain $cell
+    }
+  }
+  return $chain
+}
+
+set removed {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -slack_max $eco_fix_setup_margin -sort_by_slack] {
+  set endpoint [get_full_name [$path_end pin]]
+  set slack [expr {[$path_end slack] * 1e9}]
+  set chain [chain_buffers $path_end]
+  if {[llength $chain] < 2} {
+    puts [format "eco fix: %s %.3f ns, no buffer chain" $endpoint $slack]
+    continue
+  }
+  set hold [expr {[[lindex [find_timing_paths -path_delay min -to [get_pins $endpoint]] 0] slack] * 1e9}]
+  set wanted [expr {int(ceil(($eco_fix_setup_margin - $slack) / $eco_fix_buffer_setup))}]
+  set allowed [expr {int(floor(($hold - $eco_fix_hold_margin) / $eco_fix_buffer_hold))}]
+  set count [expr {min($wanted, $allowed, [llength $chain] - 1)}]
+  puts [format "eco fix: %s setup %.3f ns, hold %.3f ns, chain of %d, removing %d" \
+    $endpoint $slack $hold [llength $chain] $count]
+  if {$count <= 0} continue
+  foreach cell [lrange $chain end-[expr {$count - 1}] end] {
+    if {$cell ni $removed} {
+      lappend removed $cell
+    }
+  }
+}
+
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+}
+puts "eco fix: [llength $removed] buffers removed"
+
+# ============================================================================
+# Pins over their slew
+# ============================================================================
+
+# The ECO's own pin buffers were judged on wire load models for the nets
+# it had changed. Here every net reads its routed parasitics.
+set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] \
+  -filter "direction == input && lib_pin_name !~ *CLK"]
+buffer_slow_pins [get_pins -hierarchical */CLK] $eco_clock_pin_slew $eco_clock_buffer eco_fix_clock_pin
+buffer_slow_pins $sram_inputs $eco_sram_pin_slew $eco_pin_buffer eco_fix_sram_pin
+report_corner_figures $build_dir/5_5_eco_fix_after.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/5_5_eco_fix_after_electrical.rpt
+
+# ============================================================================
+# Route
+# ============================================================================
+
+# Only the nets that changed lose their wires and are routed again
+puts "eco fix: [place_changed_cells $before_insts] new cells"
+filler_placement $fill_cells
+connect_supplies
+check_placement -verbose
+remove_touched_wires $before
+global_route -end_incremental
+route_signal_layers -output_drc $build_dir/5_5_eco_fix_drc.rpt \
+  -droute_end_iter $route_iterations -verbose 1
+check_antennas -report_file $build_dir/5_5_eco_fix_antenna.rpt
+
+write_db $build_dir/5_eco_fix.odb
