@@ -921,9 +921,11 @@ The grouping limits BIST current. Run on all eleven macros at once, March C-
 draws about 85 mW of SRAM power, 3.2 times the fast-ink burst's. A group
 makes at most three 512x64 accesses a cycle. The burst makes up to 4.4 (four
 overlay and phase accesses and a defer write for each of 0.8 grants a cycle,
-and about 0.4 scan accesses) and two table lookups. The power figure of the
-BIST run on the final netlist is compared with the workload's to confirm
-this.
+and about 0.4 scan accesses) and two table lookups. The grouping does not
+bring the BIST run's SRAM power within the burst's (3.04 times, run 15),
+so the BIST run on the final layout is held to the burst's limits instead:
+static IR drop at most 1.6% at its own power, DC current density at most
+70% of the LEF limit, and total power no more than the burst's.
 
 A start is accepted only while bist_allowed holds (window disabled, ink
 pipeline idle, no window clear and no table write in progress) and no run is
@@ -1009,12 +1011,13 @@ North band          30 to 2602      1577 to 1935    TAP, BIST engine, configurat
 Keep-out            2602 to 2952    1668 to 1968    PLL, with no cells and no routing or grid below TopMetal2
 ==================  ==============  ==============  ==============================================================
 
-Each bank's read-data registers are held in a placement region of four rows
-within 60 um of its DOUT pins. Only Metal5 can cross the banks, and the
-SRAM straps leave 3,739 of the 4,104 Metal5 tracks over the nine 512x64
-banks to signals. The global router counts those tracks as full, though, so
-no signal crosses a bank and the channels and strips carry every route
-(the record of run 10). Each pair's scan slice sits in its own channel, so
+The read-data registers of every SRAM (the banks, the defer bank and the two
+waveform tables) are held in a placement region of four rows within 60 um of
+its DOUT pins. Only Metal5 can cross the banks, and the SRAM straps leave
+3,739 of the 4,104 Metal5 tracks over the nine 512x64 banks to signals. The
+global router is given TopMetal1 as its top layer with no capacity, since it
+closes its top layer over any macro that obstructs the layer below, so
+Metal5 over the banks stays open to it (the record of Metal5 over the banks). Each pair's scan slice sits in its own channel, so
 a channel exchanges only the selected pixel state, lane coverage, addresses
 and control with the middle strip, about 100 nets, and both channel ends
 are open.

@@ -24,7 +24,6 @@ foreach inst [$block getInsts] {
 }
 set before [layout_state]
 remove_fillers
-global_route -start_incremental
 
 # ============================================================================
 # Buffer chains on failing paths
@@ -72,10 +71,33 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -slack_
   }
 }
 
+# The buffers are removed before the incremental route starts, since the
+# router's bookkeeping stopped on their pins with GRT-0703. Each net that
+# a removal leaves is then reconnected at its driver, so that the router
+# takes it as changed.
+set merged {}
+foreach cell $removed {
+  foreach pin [get_pins -of_objects [get_cells $cell]] {
+    lappend merged [get_full_name [get_nets -of_objects $pin]]
+  }
+}
 if {[llength $removed]} {
   remove_buffers {*}$removed
 }
 puts "eco fix: [llength $removed] buffers removed"
+
+global_route -start_incremental
+foreach name [lsort -unique $merged] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+}
 
 # ============================================================================
 # Pins over their slew

@@ -40,12 +40,16 @@ Run  Record               Commit        Stage      WNS (ns)  TNS      Hold      
 13   closure.rst          99f4b80 less  sign-off   +0.040    0        +0.096    0         0      1,362,210 um2
                           pin buffers
 14   closure.rst          99f4b80       sign-off   +0.040    0        +0.084    0         0      1,362,464 um2
+15   closure.rst          99f4b80,      sign-off   -0.199    -0.20    +0.081    0         0      1,355,571 um2
+                          clean clone
+16   closure.rst          run 15 and    sign-off   +0.146    0        +0.081    0         0      1,355,564 um2
+                          ECO fix stage
 ===  ===================  ============  =========  ========  =======  ========  ========  =====  ==============
 
-Runs 5, 8, 9, 10 and 12 give sign-off's figures (TNS is the sum of the misses as
+Runs 5, 8 to 10 and 12 to 16 give sign-off's figures (TNS is the sum of the misses as
 sign-off prints it; hold is the worst of every mode and corner). Run 6 and
 7 give the flow's own figures after the clock tree. Run 8 is at the
-outline of 2,952 x 1,968 um, as are runs 10 to 12, the others at 2,880 x
+outline of 2,952 x 1,968 um, as are runs 10 to 16, the others at 2,880 x
 1,920 um. Run 11 gives the flow's final report, whose extraction is scaled
 as sign-off's (run 10's read -0.266 ns there too).
 

@@ -46,18 +46,23 @@ The closure flow routes the design in detail once.
 
 The figures are those of the flow's own checks and of sign-off.
 
-===============================  ==================  ============  ============
-Figure                           Run 12              Run 13        Run 14
-===============================  ==================  ============  ============
-Found at global route, left      231, 0              145, 0        145, 0
-Nets over after the detailed     9 (then 1 and 1     9             9
+===============================  ==================  ============  ============  ============
+Figure                           Run 12              Run 13        Run 14        Run 15
+===============================  ==================  ============  ============  ============
+Found at global route, left      231, 0              145, 0        145, 0        132, 0
+Nets over after the detailed     9 (then 1 and 1     9             9             20
 route                            after two rounds)
-Nets over after the ECO's        20                  0             0
-detailed route
-Diodes added by the ECO          one round           19            19
-Sign-off antenna check           6 nets              pass          see run table
-===============================  ==================  ============  ============
+Nets over after the ECO's        20                  0             0             4, then 0
+detailed route                                                                   after one round
+Diodes added by the ECO          one round           19            19            20, and a round
+                                                                                 on 4 nets
+Sign-off antenna check           6 nets              0 nets        pass          pass
+===============================  ==================  ============  ============  ============
 
+In run 15 the ECO's first route left four nets over, and its first
+antenna round, which routed only those nets, left none. Run 13's sign-off
+antenna check failed only on its stale pending row
+(nothing failed under it). Runs 14 and 15 passed with the row removed.
 Slew on the diodes' nets was rechecked by sign-off's electrical check
-(runs/electrical.rst). No electrical item reopened on a diode net in run
-13.
+(runs/electrical.rst): no electrical item reopened on a diode net in runs
+13 to 15.

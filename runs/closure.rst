@@ -140,3 +140,83 @@ recorded again by the clean run. The hold buffers are most of the ECO's
 cells, since the ECO repairs hold to 0.10 ns at both corners while the
 global route's estimates read hold at fast about 0.1 ns worse than the
 extraction.
+
+4 Run 15, the clean run
+=======================
+
+Run 15 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean
+clone of commit 99f4b80 with an empty build folder, the closure flow with
+the ECO's pin buffers. It ended::
+
+    SIGNOFF FAIL ink_renderer (not signed off): 26 passed; failed: slack, clocks, electrical
+
+Its flow did not repeat run 14's figures, although both ran the same
+scripts on 8 threads: the tree of run 15 came out with other branch
+means (4_1_cts_branches.rpt), so the placement or the tree builder is not
+exactly repeatable here. Three checks failed.
+
+- slack: one endpoint, g_bank[1].u_overlay A_DIN[42], missed setup by
+  0.199 ns at slow. Its path runs through 48 rebuffer cells in series
+  (sg13g2_buf_1, 5.6 ns), which the setup repair at global route had
+  strung, and the ECO's repair left it 0.017 ns short by its own estimate.
+- electrical: six BIST data pins of bank 3 (A_BIST_DIN[0] to [4] of
+  g_bank[3].u_overlay and A_BIST_DIN[0] of g_bank[3].u_phase) read up to
+  0.753 ns of slew at slow. The ECO had buffered other pins, judged on wire load
+  models, and these nets were not over the limit in its view.
+- clocks: the port register u_bank_ctrl.gnt_d1[3] is clocked 0.96 ns ahead
+  of the port registers' mean at slow (limit 0.5 ns). The bank
+  controller's registers sit on a subtree of the middle branch that
+  arrives about 0.8 ns before the branch mean.
+
+The own checks scan-shift, xcheck, netlist-bist-tap, current-density and
+check-layout passed on run 15. Its make target was stopped by hand (by a
+command meant for another run) during bist-power, whose recipe went on to
+its end: bist-power passed, and the own checks printed "own-checks: 0 of 6
+failed", but make's own exit status was lost.
+
+5 ECO fix stage and run 16
+==========================
+
+A scripted ECO stage on the routed database (flow/eco_fix.tcl, after an
+extraction of the ECO's routes) now takes the last setup endpoints and
+slew pins. For each endpoint short of 0.05 ns it removes buffers of a
+rebuffer chain on its path, as many as the margin needs at 0.10 ns each and
+as its hold slack at fast allows at 0.07 ns each, and it buffers clock and
+SRAM pins over their slew on routed parasitics. Only the changed nets are
+routed again. remove_buffers inside an incremental route stopped with
+GRT-0703, so the buffers are removed first and each net they leave is
+reconnected at its driver once the incremental route has started, which
+marks it for the router.
+
+Run 16 is run 15's build folder copied into a second clone of the working
+tree, with ``make signoff-build THREADS=8``. It repeated the extraction
+and the ECO, whose scripts had changed (its procs moved to
+flow/eco_procs.tcl), with the same result as run 15 (setup -0.199 ns
+before the new stage), and ran the new stage::
+
+    eco fix: g_bank[1].u_overlay.u_sram/A_DIN[42] setup -0.199 ns, hold 0.796 ns, chain of 48, removing 3
+    eco fix: 3 buffers removed
+    eco: eco_fix_sram_pin buffer 0 for 6 pins of net34859
+    eco: 1 cells new, resized or moved (fill left out), 3 nets touched, 2 wires removed
+
+Its incremental detailed route ended with no violation, and sign-off
+printed::
+
+    SIGNOFF FAIL ink_renderer (not signed off): 28 passed; failed: clocks
+
+=========================  ==============  ==============
+Figure                     Run 15          Run 16
+=========================  ==============  ==============
+Setup WNS, slow            -0.199 ns       +0.146 ns
+Hold WNS, fast             +0.081 ns       +0.081 ns
+Slew pins, slow            6               0
+Port register skew, slow   0.96 ns         0.96 ns
+Verdict                    FAIL (3)        FAIL (clocks)
+=========================  ==============  ==============
+
+The port register skew stays open in signoff/pending. It needs a repair
+of the tree, or a clock-pin delay on the early port register that the ECO
+fix stage checks against the register's own paths; neither was made in
+this milestone. Run 16 is not a clean run: closure counts only from a clean
+``make signoff`` of the commit that lands, which was not run again after
+the ECO fix stage was added.

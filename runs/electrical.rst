@@ -66,17 +66,24 @@ Three causes were found.
 4 Figures after
 ===============
 
-The table compares run 12's sign-off with those of run 13 (build folder
-c1, the closure flow with the first ECO) and run 14 (the same with the pin
-buffers).
+The table compares run 12's sign-off with those of runs 13 and 14 (build
+folder c1, the closure flow before and after the ECO's pin buffers) and
+run 15 (the clean run of commit 99f4b80).
 
-==================================  ====================  ===================  ===================
-Figure                              Run 12                Run 13               Run 14
-==================================  ====================  ===================  ===================
-Slew pins over, slow / typ / fast   39 / 5 / 4            1 / 0 / 0            see run table
-Capacitance pins over, slow         14                    0                    see run table
-Worst BIST address slew, slow       1.399 ns              under the limit      see run table
-Longest BIST data or address net    1,695.6 um            697.1 um             see run table
-Defer DOUT[27] load, typical        76.85 fF              under 64 fF          see run table
-Clock pin slew, typical             128 ps                172.6 ps (5 pins)    see run table
-==================================  ====================  ===================  ===================
+==================================  ============  ============  ============  ============
+Figure                              Run 12        Run 13        Run 14        Run 15
+==================================  ============  ============  ============  ============
+Slew pins over, slow / typ / fast   39 / 5 / 4    1 / 0 / 0     0 / 0 / 0     6 / 0 / 0
+Capacitance pins over, slow         14            0             0             0
+Worst SRAM BIST pin slew, slow      1.399 ns      under 0.595   under 0.595   0.753 ns
+Longest BIST data or address net    1,695.6 um    697.1 um      not measured  656.8 um
+Defer DOUT[27] load, typical        76.85 fF      under 64 fF   under 64 fF   under 64 fF
+Clock pin slew, typical             128 ps        172.6 ps      under 150 ps  131.5 ps
+==================================  ============  ============  ============  ============
+
+Run 15's six pins are BIST data inputs of bank 3 (five of
+g_bank[3].u_overlay, one of g_bank[3].u_phase). The
+ECO had put buffers on other SRAM pins, judged on wire load models for the
+nets it changed, and these were not over the limit in its view. The ECO
+fix stage buffers such pins on the routed parasitics (runs/closure.rst,
+section 5, run 16).
