@@ -163,7 +163,7 @@ The test command, which CI runs, is:
 It runs the model's self-test, `signoff run signoff/ink_renderer.toml --only lock,design,bench,coverage,mutants`,
 the flow through detailed placement (with the chains stitched), the floorplan and scan target check, and
 `signoff run --early` on the placed database, and ends with a count of passed and failed checks. A run of
-`.ci/run` in a clean clone at commit 7931216 with an empty HOME ended `ci: 5 passed, 0 failed` on 4 threads.
+`.ci/run` in a clean clone at commit 14b548c with an empty HOME ended `ci: 5 passed, 0 failed` on 4 threads.
 Other targets:
 
 | Target | Does |
