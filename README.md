@@ -46,6 +46,16 @@ flow does not repeat exactly (see the known weaknesses). Release 1.0 has not bee
 given SIGNOFF PASS, and the port register skew is the target that stands in the way. The hand-off views of
 run 15 were built and read back by `make handoff` (13 of 13 checks) and described in `doc/integration.rst`.
 
+Closed: the trial netlist, the second review's six cases and the first full pass (earlier milestones). In
+closure (issue 9, still open as a whole), these classes are met on run 16 and, except setup and slew, on
+run 15: antenna (0 nets, `runs/antenna.rst`), electrical (0 slew or capacitance pins on run 16,
+`runs/electrical.rst`), the BIST grid case B5 (`runs/bist_grid.rst`), Metal5 over the banks
+(`runs/metal5_banks.rst`) and the ECO method (`runs/closure.rst`). Of the hand-off milestone (issue 10, still
+open), `make handoff`, the tap list, the integration notes, the mutant tests and the two new netlist checks
+have landed. Open: the port register skew (`signoff/pending`), a clean `make signoff` of the landing commit,
+and release 1.0. Run 16's check lines are in `runs/run16_signoff_report.txt` and its layout in
+`runs/routed_r16_small.png`.
+
 The records of this milestone are
 `runs/closure.rst` (method and runs 13 to 16), `runs/electrical.rst`, `runs/antenna.rst`,
 `runs/metal5_banks.rst`, `runs/bist_grid.rst`, `runs/mutants.rst` and `runs/netlist_checks.rst`.
