@@ -92,7 +92,7 @@ $(BUILD)/4_1_cts_tree.sha: $(BUILD)/3_place.odb FORCE
 $(BUILD)/4_1_cts.sha: $(BUILD)/4_1_cts_tree.odb FORCE
 	$(call stage_hash,$< flow/cts_sram.tcl flow/clock_trunk.tcl flow/clock_advance.tcl $(COMMON),Clock tree)
 $(BUILD)/4_cts.sha: $(BUILD)/4_1_cts.odb FORCE
-	$(call stage_hash,$< flow/cts_repair.tcl $(COMMON),Timing repair$(comma)Design repair)
+	$(call stage_hash,$< flow/cts_repair.tcl flow/port_skew.tcl flow/clock_advance.tcl $(COMMON),Timing repair$(comma)Design repair)
 $(BUILD)/5_1_global_route.sha: $(BUILD)/4_cts.odb FORCE
 	$(call stage_hash,$< flow/global_route.tcl $(COMMON),Global route$(comma)Timing repair$(comma)Clock tree$(comma)Design repair)
 $(BUILD)/5_route.sha: $(BUILD)/5_1_global_route.odb FORCE
@@ -106,7 +106,7 @@ $(BUILD)/5_1_congestion.sha: $(BUILD)/5_1_global_route.odb FORCE
 $(BUILD)/5_5_eco_fix_extract.sha: $(BUILD)/5_eco.odb FORCE
 	$(call stage_hash,$< flow/eco_extract.tcl flow/parasitics.tcl $(COMMON),Views)
 $(BUILD)/5_eco_fix.sha: $(BUILD)/5_eco.spef FORCE
-	$(call stage_hash,$< $(BUILD)/5_eco.odb flow/eco_fix.tcl flow/eco_procs.tcl flow/parasitics.tcl $(COMMON),ECO fix$(comma)Detailed route$(comma)Fill$(comma)Views)
+	$(call stage_hash,$< $(BUILD)/5_eco.odb flow/eco_fix.tcl flow/eco_procs.tcl flow/port_skew.tcl flow/clock_advance.tcl flow/parasitics.tcl $(COMMON),ECO fix$(comma)Detailed route$(comma)Fill$(comma)Views)
 $(BUILD)/6_final.sha: $(BUILD)/5_eco_fix.odb FORCE
 	$(call stage_hash,$< flow/final.tcl $(COMMON),)
 $(BUILD)/6_final_gds.sha: $(BUILD)/6_final.def FORCE

@@ -20,6 +20,21 @@ set_dont_use [get_lib_cells -quiet $dont_use]
 estimate_parasitics -placement
 report_corner_figures $build_dir/4_cts_before_repair.rpt
 
+# ============================================================================
+# Port register skew
+# ============================================================================
+
+# A port register that the tree clocks well before the mean arrival gets
+# delay cells ahead of its clock pin, before the repairs see its paths
+source [file join [file dirname [info script]] clock_advance.tcl]
+source [file join [file dirname [info script]] port_skew.tcl]
+set port_cells [balance_port_registers $port_skew_target $port_skew_cells port_skew_delay \
+  "estimate_parasitics -placement" $build_dir/4_3_port_skew.rpt]
+if {$port_cells} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 repair_design_all
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 

@@ -100,6 +100,17 @@ foreach name [lsort -unique $merged] {
 }
 
 # ============================================================================
+# Port register skew
+# ============================================================================
+
+# The tree stage's delay cells were judged on estimated parasitics; a port
+# register still early on the routed ones gets more
+source [file join [file dirname [info script]] clock_advance.tcl]
+source [file join [file dirname [info script]] port_skew.tcl]
+balance_port_registers $eco_port_skew_target $eco_port_skew_cells eco_fix_port_skew_delay "" \
+  $build_dir/5_5_eco_fix_port_skew.rpt
+
+# ============================================================================
 # Pins over their slew
 # ============================================================================
 

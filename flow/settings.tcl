@@ -296,6 +296,12 @@ set clock_gate_cells  3
 # A gate enable that still misses gets this buffer beside its driver
 set clock_gate_enable_buffer sg13g2_buf_8
 
+# A core_clk port register that arrives more than the target before the
+# mean at slow gets clock delay cells ahead of its clock pin, eight at most
+# (run 15: u_bank_ctrl.gnt_d1[3] 0.96 ns early, against sign-off's 0.5)
+set port_skew_target 0.25
+set port_skew_cells  8
+
 # ============================================================================
 # Global route
 # ============================================================================
@@ -357,6 +363,11 @@ set eco_fix_setup_margin  0.05
 set eco_fix_hold_margin   0.10
 set eco_fix_buffer_setup  0.10
 set eco_fix_buffer_hold   0.07
+
+# On routed parasitics, a port register still more than this before the
+# mean at slow gets delay cells too, four at most
+set eco_port_skew_target  0.40
+set eco_port_skew_cells   4
 
 # ============================================================================
 # Fill
