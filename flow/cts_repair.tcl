@@ -24,8 +24,9 @@ report_corner_figures $build_dir/4_cts_before_repair.rpt
 # Port register skew
 # ============================================================================
 
-# A port register that the tree clocks well before the mean arrival gets
-# delay cells ahead of its clock pin, before the repairs see its paths
+# A port register that the tree clocks far from the mean arrival gets
+# delay cells ahead of its clock pin, or moves up the tree if it is late,
+# before the repairs see its paths
 source [file join [file dirname [info script]] clock_advance.tcl]
 source [file join [file dirname [info script]] port_skew.tcl]
 set port_cells [balance_port_registers $port_skew_target $port_skew_cells port_skew_delay \

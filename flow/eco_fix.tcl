@@ -103,8 +103,8 @@ foreach name [lsort -unique $merged] {
 # Port register skew
 # ============================================================================
 
-# The tree stage's delay cells were judged on estimated parasitics; a port
-# register still early on the routed ones gets more
+# The tree stage judged the port registers on estimated parasitics, and
+# one still far from the mean on the routed ones is mended again
 source [file join [file dirname [info script]] clock_advance.tcl]
 source [file join [file dirname [info script]] port_skew.tcl]
 balance_port_registers $eco_port_skew_target $eco_port_skew_cells eco_fix_port_skew_delay "" \

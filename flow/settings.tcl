@@ -297,8 +297,10 @@ set clock_gate_cells  3
 set clock_gate_enable_buffer sg13g2_buf_8
 
 # A core_clk port register that arrives more than the target before the
-# mean at slow gets clock delay cells ahead of its clock pin, eight at most
-# (run 15: u_bank_ctrl.gnt_d1[3] 0.96 ns early, against sign-off's 0.5)
+# mean at slow gets clock delay cells ahead of its clock pin (run 15:
+# u_bank_ctrl.gnt_d1[3] 0.96 ns early, against sign-off's 0.5), and one
+# that arrives more than the target after it moves up the tree, one buffer
+# a step, eight steps at most
 set port_skew_target 0.25
 set port_skew_cells  8
 
@@ -364,8 +366,8 @@ set eco_fix_hold_margin   0.10
 set eco_fix_buffer_setup  0.10
 set eco_fix_buffer_hold   0.07
 
-# On routed parasitics, a port register still more than this before the
-# mean at slow gets delay cells too, four at most
+# On routed parasitics, a port register still more than this from the
+# mean at slow is mended the same way, four steps at most
 set eco_port_skew_target  0.40
 set eco_port_skew_cells   4
 
