@@ -120,6 +120,52 @@ set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13
   -filter "direction == input && lib_pin_name !~ *CLK"]
 buffer_slow_pins [get_pins -hierarchical */CLK] $eco_clock_pin_slew $eco_clock_buffer eco_fix_clock_pin
 buffer_slow_pins $sram_inputs $eco_sram_pin_slew $eco_pin_buffer eco_fix_sram_pin
+
+# ============================================================================
+# SRAM outputs over their load
+# ============================================================================
+
+# The read-data regions hold a bank's registers near its DOUT edge, not
+# each register by its own pin, and the defer bank's merge gates read DOUT
+# too, so a DOUT net can still run far along the edge
+proc pin_centre {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set sram_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"]
+set heavy 0
+foreach pin $sram_outputs {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  set load 0.0
+  foreach scene [sta::scenes] {
+    set load [expr {max($load, 1e12 * [$net capacitance $scene max])}]
+  }
+  if {$load <= $eco_sram_output_load} continue
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  lassign [pin_centre $pin] x y
+  set load_x 0.0
+  set load_y 0.0
+  foreach load $loads {
+    lassign [pin_centre $load] load_x1 load_y1
+    set load_x [expr {$load_x + $load_x1 / [llength $loads]}]
+    set load_y [expr {$load_y + $load_y1 / [llength $loads]}]
+  }
+
+  # The buffer goes towards the loads, as far as the read-data rows
+  set distance [expr {hypot($load_x - $x, $load_y - $y)}]
+  set step [expr {$distance > 0 ? min(1.0, $eco_sram_output_reach / $distance) : 0.0}]
+  set x [expr {$x + $step * ($load_x - $x)}]
+  set y [expr {$y + $step * ($load_y - $y)}]
+  insert_buffer -buffer_cell $eco_pin_buffer -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_fix_sram_output_buffer_$heavy -net_name eco_fix_sram_output_net_$heavy
+  puts [format "eco fix: %s %.1f fF, buffer for %d loads" [get_full_name $pin] [expr {1000 * $load}] [llength $loads]]
+  incr heavy
+}
+puts "eco fix: $heavy SRAM outputs buffered"
+
 report_corner_figures $build_dir/5_5_eco_fix_after.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/5_5_eco_fix_after_electrical.rpt
 

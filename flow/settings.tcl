@@ -371,6 +371,13 @@ set eco_fix_buffer_hold   0.07
 set eco_port_skew_target  0.40
 set eco_port_skew_cells   4
 
+# An SRAM output whose routed load is over this (pF, the slow corner's
+# limit is 0.064) gets a buffer for all its loads, placed the reach (um)
+# towards them (run 18: the defer bank's A_DOUT[4] reached registers
+# 190 um away, 66 fF)
+set eco_sram_output_load  0.058
+set eco_sram_output_reach 30.0
+
 # ============================================================================
 # Fill
 # ============================================================================
