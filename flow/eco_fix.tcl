@@ -148,8 +148,8 @@ foreach pin $sram_outputs {
   lassign [pin_centre $pin] x y
   set load_x 0.0
   set load_y 0.0
-  foreach load $loads {
-    lassign [pin_centre $load] load_x1 load_y1
+  foreach sink $loads {
+    lassign [pin_centre $sink] load_x1 load_y1
     set load_x [expr {$load_x + $load_x1 / [llength $loads]}]
     set load_y [expr {$load_y + $load_y1 / [llength $loads]}]
   }
