@@ -16,18 +16,10 @@ display pipeline's drive codes for the window pixels that run an ink
 waveform. It is delivered as one flat hard block in IHP SG13G2 at 116 MHz,
 with full scan, memory BIST and a JTAG TAP.
 
-The figures in these notes are those of run 15, the last complete layout.
-Run 15 is not signed off, because three sign-off checks failed. These are
-open:
-
-- Setup slack. One endpoint (g_bank[1].u_overlay.u_sram A_DIN[42]) misses
-  setup by 0.199 ns at the slow corner.
-- Clock skew of the port registers. u_bank_ctrl.gnt_d1[3] is clocked
-  0.96 ns ahead of the mean of the core_clk port registers at the slow
-  corner (0.62 ns at typical), against a limit of 0.5 ns.
-- Slew. Six SRAM BIST data pins of bank 3 (A_BIST_DIN[0] to [4] of
-  g_bank[3].u_overlay and A_BIST_DIN[0] of g_bank[3].u_phase) reach
-  0.753 ns at the slow corner, against a limit of 0.595 ns.
+The figures in these notes are those of run 20, the clean sign-off run of
+commit 603fe5b, which is signed off: every sign-off check passed (29), as
+did all six of the project's own checks, and ``make handoff`` read back 13
+of its 13 views. Its worst setup slack is +0.001 ns at the slow corner.
 
 1.1 Outline
 -----------
@@ -36,15 +28,15 @@ The origin is the south-west corner of the die. The outline and its main
 figures are given below.
 
 ==================  ================================================================
-Figure              Run 15
+Figure              Run 20
 ==================  ================================================================
 Die                 2,952 x 1,968 um (3:2)
 Core                x 30.24 to 2,921.76 um, y 30.24 to 1,935.36 um
                     (2,891.52 x 1,905.12 um, 504 rows)
 Keep-out            x 2,602 to 2,952 um, y 1,668 to 1,968 um (350 x 300 um)
-Standard cells      78,534 cells (1,355,571 um2) and 202,146 filler cells
+Standard cells      77,739 cells (1,345,474 um2) and 203,059 filler cells
 SRAM macros         11 (1,449,899 um2)
-Utilization         51.7% of the core less the keep-out
+Utilization         51.5% of the core less the keep-out
 ==================  ================================================================
 
 1.2 Keep-out and metal stack
@@ -53,7 +45,7 @@ Utilization         51.7% of the core less the keep-out
 The keep-out at the north-east corner is reserved for the PLL. The block
 places no row, cell, signal wire or supply shape in it on any layer below
 TopMetal2, and uses no TopMetal2 anywhere, so the chip may use every layer
-inside the keep-out. In run 15 the layout check found 0 instances and 0
+inside the keep-out. In run 20 the layout check found 0 instances and 0
 shapes below TopMetal2 in the keep-out and 0 shapes on TopMetal2 or TopVia2
 in the block, and a read of the GDS found only the cell boundary inside the
 keep-out.
@@ -74,7 +66,7 @@ TopMetal2    not used                                            signals and sup
 ===========  ==================================================  ====================
 
 TopMetal1 carries the block's grid and is reached only at the taps of section
-3.1. No signal of run 15 lies above Metal5 and no supply shape above
+3.1. No signal of run 20 lies above Metal5 and no supply shape above
 TopMetal1.
 
 2 Pins
@@ -82,17 +74,18 @@ TopMetal1.
 
 Each signal pin is a 0.26 x 1.0 um rectangle at the die edge, on Metal2 on
 the north and south edges and on Metal3 on the west edge, at a pitch of
-4.8 um. The east edge has no pin. Within a group the ports run in bus order,
-west to east on the north and south edges and south to north on the west
-edge. The abstract obstructs all layers up to TopMetal1 inside the outline
-except the keep-out, so the chip reaches each pin from outside the block on
-the pin's layer.
+4.8 um. On the west edge the centres sit on the 0.42 um Metal3 track grid,
+so there adjacent pins are 4.62 or 5.04 um apart. The east edge has no pin.
+Within a group the ports run in bus order, west to east on the north and
+south edges and south to north on the west edge. The abstract obstructs all
+layers up to TopMetal1 inside the outline except the keep-out, so the chip
+reaches each pin from outside the block on the pin's layer.
 
 The pins are grouped by interface as listed below. The positions are the
 pin centres along the edge.
 
 ====================  ====================================  ======  =========  =====  =========================
-Interface             Ports, in order                       Edge    Layer      Pins   Centres, run 15 (um)
+Interface             Ports, in order                       Edge    Layer      Pins   Centres, run 20 (um)
 ====================  ====================================  ======  =========  =====  =========================
 Pen stream            pen_clk, pen_rst_n, pen_valid,        west    Metal3     68     y 1,059.24 to 1,380.96
                       pen_ready, pen_data[0] to [63]
@@ -130,10 +123,10 @@ straps of its net above it are extended down onto it. A west tap is a 20 um
 wide bar from the edge to the nearest TopMetal1 strap of its net, and each
 VDD bar passes the first VSS strap through a gap. The Metal5 straps carry
 the current east to the TopMetal1 straps that no tap feeds. The pins of
-run 15 are listed below.
+run 20 are listed below.
 
 ==========  =====  ======  ==========================  ==========================================
-Pin         Net    Edge    Pin box x, y (um)           TopMetal1 straps fed, run 15
+Pin         Net    Edge    Pin box x, y (um)           TopMetal1 straps fed, run 20
 ==========  =====  ======  ==========================  ==========================================
 VDD_tap0    VDD    west    0 to 10, 226.16 to 246.16   1, bar from x = 0 to 67.24 um
 VSS_tap0    VSS    west    0 to 10, 256.16 to 276.16   1, bar from x = 0 to 47.24 um
@@ -157,7 +150,7 @@ each tap as an ideal source, and its budget of section 3.3 is the whole
 drop allowed to the block, measured from its taps. Any drop in the chip's
 feed from the pad ring to the taps therefore comes on top of the block's
 figures. At the fast-ink burst of section 3.4 the block draws
-69.44 mW / 1.2 V = 57.9 mA on average on each rail (run 15).
+68.35 mW / 1.2 V = 57.0 mA on average on each rail (run 20).
 
 3.3 IR drop and current density
 -------------------------------
@@ -165,31 +158,31 @@ figures. At the fast-ink burst of section 3.4 the block draws
 Static IR drop must stay within 2% per rail at 1.25 times peak power, which
 is 1.6% (19 mV of 1.2 V) at the peak power that sign-off measures. DC
 current density on each supply wire and via must stay under 70% of the
-technology LEF's limit. The figures of run 15 at the fast-ink burst and
+technology LEF's limit. The figures of run 20 at the fast-ink burst and
 the BIST run are given below.
 
 ===========================  ===================  ===================================================
-Figure                       Limit                Run 15
+Figure                       Limit                Run 20
 ===========================  ===================  ===================================================
-Static IR drop, VDD          1.6% (19 mV)         0.45% (5.36 mV) at (1539, 971) um
-Static IR drop, VSS          1.6% (19 mV)         0.45% (5.39 mV) at (1585, 960) um
-Current density, worst       70% of LEF limit     23.1% (VDD, Metal1)
-Static IR drop, BIST run     1.6% (19 mV)         0.44% (5.33 mV, VDD) at (2466, 351) um
+Static IR drop, VDD          1.6% (19 mV)         0.42% (5.09 mV) at (2466, 352) um
+Static IR drop, VSS          1.6% (19 mV)         0.42% (5.03 mV) at (1141, 1134) um
+Current density, worst       70% of LEF limit     26.1% (VDD, Metal1)
+Static IR drop, BIST run     1.6% (19 mV)         0.44% (5.27 mV, VDD) at (2466, 352) um
 ===========================  ===================  ===================================================
 
-The worst current density of each supply layer in run 15 at the fast-ink
+The worst current density of each supply layer in run 20 at the fast-ink
 burst is given below as a share of the technology LEF's limit. The via
 figures are per cut.
 
 ===========  ============  =========================================
-Layer        LEF limit     Run 15, worst of VDD and VSS
+Layer        LEF limit     Run 20, worst of VDD and VSS
 ===========  ============  =========================================
-Metal1       1 mA/um       0.231 mA/um, 23.1% (VDD)
-Via1-Via4    0.4 mA        0.0386 mA, 9.6% (VSS)
-Metal4       2 mA/um       0.0312 mA/um, 1.6% (VSS)
-Metal5       2 mA/um       0.260 mA/um, 13.0% (VSS)
-TopVia1      1.4 mA        0.0455 mA, 3.3% (VSS)
-TopMetal1    15 mA/um      0.365 mA/um, 2.4% (VDD)
+Metal1       1 mA/um       0.261 mA/um, 26.1% (VDD)
+Via1-Via4    0.4 mA        0.0347 mA, 8.7% (VSS)
+Metal4       2 mA/um       0.0305 mA/um, 1.5% (VSS)
+Metal5       2 mA/um       0.258 mA/um, 12.9% (VSS)
+TopVia1      1.4 mA        0.0450 mA, 3.2% (VSS)
+TopMetal1    15 mA/um      0.361 mA/um, 2.4% (VDD)
 ===========  ============  =========================================
 
 3.4 Power
@@ -198,16 +191,16 @@ TopMetal1    15 mA/um      0.365 mA/um, 2.4% (VDD)
 Peak power is the fast-ink burst of the testbench's workload run, with all
 lanes writing, every window pixel in transition and all SRAMs active. The
 BIST run is the memory BIST in mode mbist. Both were measured on the final
-netlist of run 15 at the typical corner (typ_1p20V_25C) with activity from a
+netlist of run 20 at the typical corner (typ_1p20V_25C) with activity from a
 simulation without cell delays, so glitch power is left out.
 
 =========================  ==============================  ==============================
-Figure (mW)                Fast-ink burst, run 15          BIST run, run 15
+Figure (mW)                Fast-ink burst, run 20          BIST run, run 20
 =========================  ==============================  ==============================
-Total                      69.44                           66.15
-Clock network              29.54                           22.24
-Sequential                 18.08                           9.28
-Combinational              11.47                           3.17
+Total                      68.35                           65.12
+Clock network              28.68                           21.30
+Sequential                 18.04                           9.30
+Combinational              11.28                           3.06
 SRAM macros                10.35                           31.46
 Leakage                    0.025                           0.025
 Activity window            153.1 to 371.7 us of the        105 to 225 us of the BIST test
@@ -215,11 +208,11 @@ Activity window            153.1 to 371.7 us of the        105 to 225 us of the 
 =========================  ==============================  ==============================
 
 The BIST run draws less in total than the burst, but its SRAM power is 3.04
-times the burst's. The BIST power check of run 15 judges the supply grid
+times the burst's. The BIST power check of run 20 judges the supply grid
 instead (BIST run on the supply grid, section 2), and passed. Under the
-BIST run's activity the static IR drop is 0.44% (5.33 mV) on VDD and 0.38%
-(4.54 mV) on VSS, and the worst current density is 24.7% of the LEF limit
-(VSS, Metal1). SRAM power is printed by that check and not judged.
+BIST run's activity the static IR drop is 0.44% (5.27 mV) on VDD and 0.35%
+(4.20 mV) on VSS, and the worst current density is 24.9% of the LEF limit
+(VDD, Metal1). SRAM power is printed by that check and not judged.
 
 4 Clocks, resets and test
 =========================
@@ -251,14 +244,14 @@ largest distance of one port register from the mean at the slow corner.
 Clock      Slow (ns)    Typical      Fast (ns)    Spread, slow     Port registers
                         (ns)                      (ns)
 =========  ===========  ===========  ===========  ===============  ==============
-core_clk   4.160        2.639        1.809        0.961            36
-pen_clk    0.997        0.639        0.428        0.072            436
-tck        0.899        0.569        0.386        0.020            21
+core_clk   3.257        2.088        1.445        0.307            36
+pen_clk    1.033        0.661        0.444        0.054            436
+tck        0.883        0.562        0.382        0.008            21
 =========  ===========  ===========  ===========  ===============  ==============
 
-All arrivals are those of run 15 in mode func. The core_clk spread is that
-of u_bank_ctrl.gnt_d1[3], the only port register over the 0.5 ns that
-sign-off allows (section 1).
+All arrivals are those of run 20 in mode func. The core_clk spread is that
+of g_pair[3].u_merge.read_data_cov[7], which is clocked after the
+mean, and no port register is over the 0.5 ns that sign-off allows.
 
 4.2 Resets
 ----------
@@ -370,10 +363,10 @@ capture at 20 MHz, and the func mode covers the capture paths at speed.
 Chains 0 to 6 are clocked by core_clk and chain 7 by pen_clk, so no chain
 crosses a clock domain. Chain n runs from scan_in[n] to scan_out[n]. The
 TAP's registers stay off the chains because the TAP controls the test. The
-chains of run 15 are given below.
+chains of run 20 are given below.
 
 =======  ==========  ============================
-Chain    Clock       Flops, run 15
+Chain    Clock       Flops, run 20
 =======  ==========  ============================
 0        core_clk    1,231
 1        core_clk    1,231
@@ -387,7 +380,7 @@ Chain    Clock       Flops, run 15
 
 The chains hold 9,064 of the block's 9,187 registers. Twelve synchronizer
 first stages are on the chains, none of them at a chain end. A full load of
-the longest chain takes 1,231 shift cycles, 61.55 us at 50 ns. In run 15
+the longest chain takes 1,231 shift cycles, 61.55 us at 50 ns. In run 20
 each chain of the final netlist shifted 0 and 1 through all of its flops.
 
 4.6 Memory BIST
@@ -429,13 +422,13 @@ The SRAM clock pins are fed from the core_clk pin by a tree of their own and
 are clocked about 1.0 ns before the registers they exchange data with, so
 that the SRAM inputs meet hold. The advance is internal to the block and
 needs nothing from the chip beyond the single core_clk pin. Its figures on
-the routed design of run 15 are given below.
+the routed design of run 20 are given below.
 
 =========  ======================  ======================  ======================  ===========
 Corner     A_CLK arrival (ns)      Their registers (ns)    Advance (ns)            Mean (ns)
 =========  ======================  ======================  ======================  ===========
-slow       3.305 to 3.484          4.019 to 4.423          0.698 to 1.031          0.876
-fast       1.454 to 1.579          1.742 to 1.923          0.276 to 0.437          0.363
+slow       2.404 to 2.569          3.015 to 3.710          0.498 to 1.141          0.878
+fast       1.072 to 1.185          1.340 to 1.665          0.204 to 0.480          0.379
 =========  ======================  ======================  ======================  ===========
 
 5 Hand-off views
@@ -474,46 +467,46 @@ The models' port figures beside the flat sign-off figures are in
 referred to the rising edge at the clock pin, with the block's clock tree
 inside it.
 
-The figures of run 15 are given below in ns. Model and Flat are the slow
+The figures of run 20 are given below in ns. Model and Flat are the slow
 corner's, and the last three columns give the model less the flat figure
 at each corner. An input's figures are its setup and hold requirements, and
 an output's are its latest (max) and earliest (min) clock-to-output delays.
 The models are optimistic against the flat analysis at every figure except
-the earliest tdo output, by up to 0.452 ns at slow. Part of each difference
+the earliest tdo output, by up to 0.582 ns at slow. Part of each difference
 is the sg13g2_buf_4 that the flat analysis places on every input, because
 the views are written without the SDC's driving cells.
 
 ============  ========  ===========  ======  ======  ======  ======  ======
 Port          Clock     Check        Model   Flat    Slow    Typ     Fast
 ============  ========  ===========  ======  ======  ======  ======  ======
-pen_valid     pen_clk   setup         1.030   1.238  -0.208  -0.222  -0.235
-pen_valid     pen_clk   hold         -0.060   0.198  -0.258  -0.180  -0.130
-pen_data[0]   pen_clk   setup         0.244   0.456  -0.212  -0.225  -0.239
-pen_data[0]   pen_clk   hold          0.045   0.295  -0.250  -0.175  -0.126
-pix_valid     core_clk  setup        -2.844  -2.406  -0.438  -0.369  -0.335
-pix_valid     core_clk  hold          2.959   3.304  -0.345  -0.231  -0.174
-pix_level[7]  core_clk  setup        -2.747  -2.307  -0.440  -0.370  -0.338
-pix_level[7]  core_clk  hold          2.856   3.210  -0.354  -0.238  -0.174
-tdi           tck       setup         1.028   1.242  -0.214  -0.234  -0.248
-tdi           tck       hold          0.027   0.308  -0.281  -0.186  -0.131
-scan_in[0]    core_clk  setup        -2.944  -2.492  -0.452  -0.380  -0.345
-scan_in[0]    core_clk  hold          3.055   3.421  -0.366  -0.248  -0.182
-pen_ready     pen_clk   output, max   2.417   2.739  -0.322  -0.198  -0.122
-pen_ready     pen_clk   output, min   2.284   1.840   0.444   0.269   0.179
-drv_valid     core_clk  output, max   4.580   4.942  -0.362  -0.224  -0.145
-drv_valid     core_clk  output, min   4.564   4.455   0.109   0.072   0.054
-drv_code[3]   core_clk  output, max   4.845   5.222  -0.377  -0.232  -0.150
-drv_code[3]   core_clk  output, min   4.795   4.675   0.120   0.078   0.058
-tdo           tck       output, max   1.235   1.531  -0.296  -0.173  -0.102
-tdo           tck       output, min   1.210   1.360  -0.150  -0.082  -0.042
-scan_out[0]   core_clk  output, max   5.118   5.508  -0.390  -0.242  -0.158
-scan_out[0]   core_clk  output, min   5.084   4.950   0.134   0.088   0.066
+pen_valid     pen_clk   setup         1.154   1.361  -0.207  -0.222  -0.236
+pen_valid     pen_clk   hold         -0.037   0.231  -0.268  -0.185  -0.132
+pen_data[0]   pen_clk   setup         0.110   0.316  -0.206  -0.223  -0.238
+pen_data[0]   pen_clk   hold          0.133   0.390  -0.257  -0.178  -0.128
+pix_valid     core_clk  setup        -1.734  -1.350  -0.384  -0.337  -0.315
+pix_valid     core_clk  hold          1.848   2.137  -0.289  -0.196  -0.151
+pix_level[7]  core_clk  setup        -1.770  -1.385  -0.385  -0.337  -0.314
+pix_level[7]  core_clk  hold          1.885   2.173  -0.288  -0.197  -0.152
+tdi           tck       setup         0.995   1.234  -0.239  -0.246  -0.254
+tdi           tck       hold         -0.242   0.040  -0.282  -0.188  -0.131
+scan_in[0]    core_clk  setup        -1.412  -0.967  -0.445  -0.375  -0.338
+scan_in[0]    core_clk  hold          1.547   1.888  -0.341  -0.233  -0.176
+pen_ready     pen_clk   output, max   2.595   2.934  -0.339  -0.207  -0.125
+pen_ready     pen_clk   output, min   2.414   1.832   0.582   0.345   0.224
+drv_valid     core_clk  output, max   4.076   4.409  -0.333  -0.206  -0.135
+drv_valid     core_clk  output, min   4.060   3.976   0.084   0.057   0.045
+drv_code[3]   core_clk  output, max   4.098   4.433  -0.335  -0.207  -0.135
+drv_code[3]   core_clk  output, min   4.085   4.000   0.085   0.058   0.045
+tdo           tck       output, max   1.443   1.738  -0.295  -0.175  -0.102
+tdo           tck       output, min   1.386   1.517  -0.131  -0.073  -0.036
+scan_out[0]   core_clk  output, max   4.938   5.316  -0.378  -0.234  -0.152
+scan_out[0]   core_clk  output, min   4.848   4.723   0.125   0.082   0.061
 ============  ========  ===========  ======  ======  ======  ======  ======
 
-5.2 Notes on the views of run 15
+5.2 Notes on the views of run 20
 --------------------------------
 
-The views of run 15 were read for these notes, and show the following
+The views of run 20 were read for these notes, and show the following
 points that the chip must allow for.
 
 - The abstract obstructs Metal1 to TopMetal1 over the outline less the

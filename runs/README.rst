@@ -44,12 +44,30 @@ Run  Record               Commit        Stage      WNS (ns)  TNS      Hold      
                           clean clone
 16   closure.rst          run 15 and    sign-off   +0.146    0        +0.081    0         0      1,355,564 um2
                           ECO fix stage
+16b  port_skew.rst        run 16 and    sign-off   +0.146    0        +0.081    0         n/a    n/a
+                          port skew     (timing)
+                          ECO cells
+17   port_skew.rst        d51d9f2,      sign-off   +0.172    0        +0.050    0         0      1,340,212 um2
+                          clean clone
+18   port_skew.rst        97dd424,      sign-off   +0.068    0        +0.084    0         0      1,352,572 um2
+                          clean clone
+18b  electrical.rst       run 18 and    sign-off   +0.068    0        +0.084    0         n/a    n/a
+                          SRAM output   (timing)
+                          buffers
+19   closure.rst          347e2de,      ECO fix    n/a       n/a      n/a       0         n/a    n/a
+                          clean clone   (stopped)
+19b  closure.rst          run 19 and    sign-off   +0.122    0        +0.055    0         n/a    n/a
+                          5b1d109's     (timing)
+                          ECO fix
+20   closure.rst          603fe5b,      sign-off   +0.001    0        +0.098    0         0      1,345,474 um2
+                          clean clone   (PASS)
 ===  ===================  ============  =========  ========  =======  ========  ========  =====  ==============
 
-Runs 5, 8 to 10 and 12 to 16 give sign-off's figures (TNS is the sum of the misses as
+Runs 5, 8 to 10, 12 to 18 and 20 give sign-off's figures (runs 16b, 18b and 19b only
+their clocks, slack and electrical checks) (TNS is the sum of the misses as
 sign-off prints it; hold is the worst of every mode and corner). Run 6 and
 7 give the flow's own figures after the clock tree. Run 8 is at the
-outline of 2,952 x 1,968 um, as are runs 10 to 16, the others at 2,880 x
+outline of 2,952 x 1,968 um, as are runs 10 to 20, the others at 2,880 x
 1,920 um. Run 11 gives the flow's final report, whose extraction is scaled
 as sign-off's (run 10's read -0.266 ns there too).
 

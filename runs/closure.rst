@@ -220,3 +220,46 @@ fix stage checks against the register's own paths; neither was made in
 this milestone. Run 16 is not a clean run: closure counts only from a clean
 ``make signoff`` of the commit that lands, which was not run again after
 the ECO fix stage was added.
+
+6 Runs 17 to 20
+===============
+
+Runs 17 to 20 are clean ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
+runs, each in a fresh clone with an empty build folder. Runs 17 and 18
+gave the port register fix of runs/port_skew.rst its first two trees, and
+run 18's one miss, an SRAM output load, is in runs/electrical.rst
+(section 5). Run 20, of 603fe5b, is the first clean run that sign-off
+passed (runs/run20_signoff_report.txt). Its ECO touched 316 nets and 171
+cells, and its ECO fix stage buffered one SRAM output and added no other
+cell; the one endpoint under the stage's margin (u_bank_ctrl.lane_pending,
++0.001 ns) had no rebuffer chain.
+
+Run 19 (347e2de) stopped in the ECO fix stage with a segmentation fault::
+
+    eco fix: g_bank[1].u_overlay.u_sram/A_BM[55] setup -0.183 ns, hold 0.387 ns, chain of 38, removing 3
+    Signal 11 received
+     2# sta::Path::vertex(sta::StaState const*) const in /usr/local/bin/openroad.bin
+
+Four byte-mask pins of the same bank shared one rebuffer chain, so four
+endpoints were under the margin. The hold query of the first endpoint
+(a find_timing_paths call) freed the path ends of the setup query that the
+loop was still reading. Runs 15 to 18 had one endpoint or none there. The
+stage now reads every setup path end out before it asks for hold
+(commit 5b1d109). Run 19b is run 19's database with that stage run again
+on a clone of 347e2de that held the new script: it took the three
+buffers from the shared chain for all four endpoints, buffered two SRAM
+outputs, and sign-off's electrical, slack and clocks checks then passed
+(setup +0.122 ns at slow, hold +0.055 ns at fast). Run 19b is not a clean
+run.
+
+========  ==========  ===================================================  ==============
+Run       Commit      Verdict                                              Setup, hold
+========  ==========  ===================================================  ==============
+17        d51d9f2     FAIL (clocks: the stale pending row only)            +0.172, +0.050
+18        97dd424     FAIL (electrical: u_defer A_DOUT[4] 66.03 fF)        +0.068, +0.084
+19        347e2de     stopped in the ECO fix stage                         n/a
+19b       run 19      electrical, slack and clocks pass (3 checks run)     +0.122, +0.055
+20        603fe5b     PASS (29 checks)                                     +0.001, +0.098
+========  ==========  ===================================================  ==============
+
+Setup and hold are sign-off's worst over every mode and corner, in ns.

@@ -87,3 +87,42 @@ ECO had put buffers on other SRAM pins, judged on wire load models for the
 nets it changed, and these were not over the limit in its view. The ECO
 fix stage buffers such pins on the routed parasitics (runs/closure.rst,
 section 5, run 16).
+
+5 Run 18: SRAM output load
+==========================
+
+Run 18, the clean run of 97dd424, failed only the electrical check, on one
+SRAM output in func, shift and mbist mode (runs/run18_signoff_report.txt)::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_defer.u_sram/A_DOUT[4] 66.03 fF (at most 64)
+
+The read-data region holds the defer bank's registers in the rows beside
+its DOUT edge, but not each register beside its own pin, and two merge
+gates of u_defer read DOUT[4] as well. The register and both gates sat
+about 190 um along the edge from the pin (57.7 fF of wire). The flow's
+own extraction saw the same pin at the ECO fix stage.
+
+The ECO fix stage now reads each SRAM output's routed load at both
+corners and gives one over 58 fF a sg13g2_buf_4 for all its loads, placed
+30 um towards them (commits cda8311 and 603fe5b). Run 18b is run 18's
+database with that stage alone run again on a clone of 97dd424 that held
+the new ECO fix script. It buffered five outputs, as listed below.
+
+=====================================  ===========  =====
+SRAM output                            Load (fF)    Loads
+=====================================  ===========  =====
+g_bank[1].u_phase.u_sram/A_DOUT[57]    64.6         3
+u_defer.u_sram/A_DOUT[34]              63.4         3
+u_defer.u_sram/A_DOUT[35]              58.7         3
+u_defer.u_sram/A_DOUT[4]               66.0         3
+u_defer.u_sram/A_DOUT[3]               58.7         3
+=====================================  ===========  =====
+
+Sign-off's electrical, slack and clocks checks then passed on run 18b
+(28, 60 and 33 items), with setup at +0.068 ns at slow and hold at
++0.084 ns at fast, as in run 18. Run 18b is not a clean run, and only those
+three checks were run on it.
+
+Run 20, the clean run of 603fe5b, buffered one SRAM output in that stage
+(u_defer.u_sram/A_DOUT[9], 61.6 fF), and its electrical check passed with
+no slew, capacitance or fanout item open in any mode or corner.

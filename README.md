@@ -8,57 +8,52 @@ that is running an ink waveform with codes from a lookup table; every other pixe
 own drive code, seven cycles after it came in. The block is one flat level in IHP SG13G2 at 116 MHz, with
 full scan, memory BIST and a JTAG TAP.
 
-![Routed layout](runs/routed_r15_small.png)
+![Routed layout](runs/routed_r20_small.png)
 
-The picture shows the routed design of run 15 (2,952 x 1,968 um): the two bank columns with a merge and scan
+The picture shows the routed design of run 20 (2,952 x 1,968 um): the two bank columns with a merge and scan
 channel in each pair, the lanes and span issue in the middle strip, the defer bank and waveform tables in the
 south band, the Metal5 and TopMetal1 grid, and the PLL keep-out at the north-east corner, which holds no cell
 and no shape.
 
 ## Status
 
-The design is **not signed off**. The closure flow (commit 99f4b80) repairs on global-route estimates with
-each layer's capacitance fitted to the extraction, routes once in detail, and ends with an ECO on the
-extracted routes that touches few nets and routes only those. Run 15, `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` in a clean clone of 99f4b80 with an empty build folder, printed `SIGNOFF FAIL
-ink_renderer (not signed off): 26 passed; failed: slack, clocks, electrical` (`runs/run15_signoff_report.txt`,
-`runs/signoff.csv`). The antenna check, DRC (no marker), LVS, routing, IR drop and every other check pass,
-and all six own checks passed on it. Three items failed, each on one net or register:
+The design is **signed off** at commit 603fe5b. Run 20, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a
+clean clone of 603fe5b with an empty build folder, printed `SIGNOFF PASS ink_renderer: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record` (`runs/run20_signoff_report.txt`, `runs/signoff.csv`), and
+all six own checks passed on it (`own-checks: 0 of 6 failed`). `signoff/pending` is empty. The worst setup
+slack is +0.001 ns at the slow corner (u_bank_ctrl.lane_pending), so the layout has no setup margin left
+beyond the 0.25 ns uncertainty and 5% OCV that sign-off applies.
 
-- setup at slow misses by 0.199 ns at one endpoint (g_bank[1].u_overlay A_DIN[42]), behind a chain of 48
-  rebuffer cells that the setup repair at global route strung;
-- six SRAM BIST data pins of bank 3 read up to 0.753 ns of slew at slow (limit 0.595 ns);
-- the port register u_bank_ctrl.gnt_d1[3] is clocked 0.96 ns ahead of the port registers' mean at slow
-  (limit 0.5 ns).
+**Release 1.0** is the commit on main that carries this paragraph (tag `release-1.0`). It differs from
+603fe5b only in documents and run records (`git diff 603fe5b` touches `README.md`, `doc/` and `runs/`).
+On run 20's build folder, `signoff run signoff/ink_renderer.toml --release` (with the committed
+`runs/signoff.csv`) printed `SIGNOFF PASS ink_renderer: 30 passed; not applicable: frozen, rebuilt, levels,
+faults`, and `make handoff` built and read back 13 of 13 views (GDS, abstract LEF, Liberty and SPEF at slow,
+typical and fast, netlist, one SDC per mode, tap list). The clean `make signoff` was run on 603fe5b, not on
+the release commit itself.
 
-Run 16 took run 15's build folder into a clone of the working tree that added the ECO fix stage
-(`flow/eco_fix.tcl`, commit a5bf2ce and the fix of its incremental route in the landing commit), and
-reran the stages from the ECO's extraction on with `make signoff-build THREADS=8`, then the whole sign-off.
-The stage removed 3 buffers of the chain and buffered the six BIST data pins on routed parasitics, and
-sign-off then printed `SIGNOFF FAIL ink_renderer (not signed off): 28 passed; failed: clocks`: setup
-(+0.146 ns at slow), hold (+0.081 ns at fast) and the electrical check now pass, and the port register
-skew of run 15 is the one item left. Run 16 is not a clean run, and no clean `make signoff` of the landing
-commit has been made, so closure does not count from it.
+The commits after run 15 closed its three misses at their causes. The port register skew
+(`runs/port_skew.rst`): a port register far from the mean core_clk arrival now gets delay cells ahead of its
+clock pin, or moves up the tree, after the tree and again on routed parasitics. The setup miss behind a
+rebuffer chain and the BIST pin slews were closed by the ECO fix stage (`runs/closure.rst`, sections 5 and 6).
+Run 18 then missed one SRAM output load (`runs/electrical.rst`, section 5), which the ECO fix stage now
+buffers. Run 19 stopped in the ECO fix stage on a bug that runs 15 to 18 and run 20 did not reach: with two or
+more setup endpoints under its margin after one whose buffer chain it shortens, the stage crashed. The fix
+(commit 5b1d109, on branch `eco-fix-path-ends`) was run on run 19's database only (run 19b), and is not in
+603fe5b, since no clean run of it finished in this milestone. The stage at 603fe5b can therefore stop on
+another tree, as the known weaknesses below say.
 
-The port register skew stands in `signoff/pending` with its figure and cause. The setup and slew items
-that run 16 closed are not listed there; a clean run of the landing commit could show them again, since the
-flow does not repeat exactly (see the known weaknesses). Release 1.0 has not been made: no clean run has
-given SIGNOFF PASS, and the port register skew is the target that stands in the way. The hand-off views of
-run 15 were built and read back by `make handoff` (13 of 13 checks) and described in `doc/integration.rst`.
+Closed: the trial netlist, the second review's six cases and the first full pass (earlier milestones), and
+closure (issue 9): the ECO method (`runs/closure.rst`), antenna (`runs/antenna.rst`), electrical
+(`runs/electrical.rst`), the BIST grid case B5 (`runs/bist_grid.rst`), Metal5 over the banks
+(`runs/metal5_banks.rst`), the port register skew (`runs/port_skew.rst`) and the clean run. Of the hand-off
+milestone (issue 10), `make handoff` (13 of 13 views read back on run 20), the tap list, the integration
+notes at run 20's figures (`doc/integration.rst`), the mutant tests and the two netlist checks have landed.
+Nothing of either milestone is open. The weaknesses that were found and left are listed below.
 
-Closed: the trial netlist, the second review's six cases and the first full pass (earlier milestones). In
-closure (issue 9, still open as a whole), these classes are met on run 16 and, except setup and slew, on
-run 15: antenna (0 nets, `runs/antenna.rst`), electrical (0 slew or capacitance pins on run 16,
-`runs/electrical.rst`), the BIST grid case B5 (`runs/bist_grid.rst`), Metal5 over the banks
-(`runs/metal5_banks.rst`) and the ECO method (`runs/closure.rst`). Of the hand-off milestone (issue 10, still
-open), `make handoff`, the tap list, the integration notes, the mutant tests and the two new netlist checks
-have landed. Open: the port register skew (`signoff/pending`), a clean `make signoff` of the landing commit,
-and release 1.0. Run 16's check lines are in `runs/run16_signoff_report.txt` and its layout in
-`runs/routed_r16_small.png`.
-
-The records of this milestone are
-`runs/closure.rst` (method and runs 13 to 16), `runs/electrical.rst`, `runs/antenna.rst`,
-`runs/metal5_banks.rst`, `runs/bist_grid.rst`, `runs/mutants.rst` and `runs/netlist_checks.rst`.
+The records of this milestone are `runs/closure.rst` (method and runs 13 to 20), `runs/port_skew.rst`,
+`runs/electrical.rst`, `runs/antenna.rst`, `runs/metal5_banks.rst`, `runs/bist_grid.rst`, `runs/mutants.rst`
+and `runs/netlist_checks.rst`, with the run table in `runs/README.rst`.
 
 **RTL freeze** is declared at commit 832b8c2, the last change to `rtl/`. From here an RTL change needs a
 reason from a report, a review or a failing test, written in its commit message. No RTL change was made in closure.
@@ -71,52 +66,66 @@ memory BIST simulation of the final netlist (`scripts/netlist_bist_tap.sh`), the
 
 ## Targets and results
 
-The table compares the specification's targets with what has been measured. Every figure is from run 15,
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit 99f4b80 with an empty build
-folder, unless it names another run (records in `runs/`).
+The table compares the specification's targets with what has been measured. Every figure is from run 20,
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit 603fe5b with an empty build
+folder, followed by `make handoff`, unless it names another run (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup, slow corner, func and mbist, OCV 5%, uncertainty 0.25 ns | 8.62 ns | -0.199 ns, one endpoint (run 14: +0.040 ns; run 16: +0.146 ns) | run 15 |
-| core_clk setup, typical and fast | 8.62 ns | +2.572 ns, +3.067 ns | run 15 |
-| shift mode setup, slow / typical / fast | 50 ns | +14.50 / +18.49 / +20.78 ns | run 15 |
-| Hold, func and mbist, slow / typical / fast | 0.05 ns uncertainty | +0.192 / +0.136 / +0.081 ns | run 15 |
-| Hold, shift, slow / typical / fast | 0.05 ns uncertainty | +0.192 / +0.136 / +0.092 ns | run 15 |
-| Clock pin slew at typical | 150 ps | 131.5 ps | run 15 |
-| Port registers' clock within 0.5 ns of their mean (with macros) | 0.5 ns | 0.96 ns at slow, one register (u_bank_ctrl.gnt_d1[3]), open | run 15 |
-| core_clk tree (plan section 8) | trunk to the middle strip, branches to the four channels and two bands | trunk of 6 repeaters to a hub, 7 branches, branch means 4.066 to 4.161 ns at slow after the tree | run 15 |
-| SRAM clock advance over the SRAMs' own registers, slow (finding B2) | about 1.0 ns | after the tree 0.78 to 1.33 ns (mean 1.029); routed 0.70 to 1.03 ns (mean 0.876) | run 15 |
-| Capsule throughput, 40 x 28 box at an unaligned left edge | at most 140 cycles | 140 cycles | run 15, bench test=workload |
-| Coverage (lines, branches) | 90%, 90% | 99.3%, 96.1% | run 15 |
-| Mutants caught (all, control logic) | 85%, 70% | 28 of 30 (93.3%), 20 of 20; the two survivors are shown by unit-bench checks (`runs/mutants.rst`) | run 15 |
-| Outline | 3:2, 5.65 to 5.81 mm2 | 2,952 x 1,968 um (1.500, 5.810 mm2), core 2,891.52 x 1,905.12 um | run 15 |
-| Utilization (cells and macros over core less keep-out) | 52% | 51.7% routed (sign-off's own figure 50.9%) | run 15, check-layout |
-| Standard cells, macros | | 78,534 cells, 1,355,571 um2; 11 macros, 1,449,899 um2 | run 15 |
-| Size (logic cells, ceiling) | 31,000 planned, 62,000 ceiling | 59,346 logic cells (62,697 with ABC buffers) | run 15 |
-| Static IR drop at the fast-ink burst (69.4 mW) | 1.6% per rail | 0.45% (5.39 mV) | run 15 |
-| Static IR drop under the BIST run (66.1 mW) | 1.6% per rail | 0.445% (5.33 mV) | run 15, bist-power |
-| BIST total power against the burst's (finding B5) | no more | 66.15 mW against 69.44 mW; SRAM power 31.46 mW against 10.35 mW (ratio 3.04, a figure, not judged) | run 15, bist-power |
-| DC current density, burst / BIST | 70% of the LEF limit | 23.1% (VDD Metal1) / 24.7% (VSS Metal1) | run 15, current-density and bist-power |
-| Keep-out free below TopMetal2, no TopMetal2 | no cells, no shapes | 0 cells, 0 shapes | run 15, check-layout |
-| Supply taps | 5 VDD, 5 VSS on TopMetal1, south and west | 5 + 5, three south and two west each | run 15, check-layout |
-| Scan chains (finding L5) | 0 to 6 on core_clk, 7 on pen_clk | 7 x 1,230 or 1,231 flops, 451; every chain shifts 0 and 1 through every flop | run 15, scan-shift |
-| TAP and memory BIST on the routed netlist | IDCODE, BYPASS, status, BIST pass and stuck-at fail | 90 of 90 checks | run 15, netlist-bist-tap |
-| Antenna | none | 0 nets (132 at global route, 20 and then 4 after the detailed routes, all repaired) | run 15 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | 6 slew pins at slow (0.753 ns against 0.595), 0 capacitance, 0 fanout (run 16: none) | run 15 |
-| Global route overflow, router violations, opens | 0 | 0, 0, 0 | run 15 |
-| Congestion (finding B4) | no overflow | 0 overflow; channel means 87.0 to 89.0% on Metal2 and Metal3 (layer adjustments included); Metal5 over the banks open to the router (53 to 55%) | run 15, make congestion |
-| DRC, LVS | clean | 0 markers, LVS clean | run 15 |
-| Hand-off views read back | every view | 13 of 13 | run 15, make handoff |
+| core_clk setup, slow corner, func and mbist, OCV 5%, uncertainty 0.25 ns | 8.62 ns | +0.001 ns (u_bank_ctrl.lane_pending) | run 20 |
+| core_clk setup, typical and fast | 8.62 ns | +2.621 ns, +3.128 ns | run 20 |
+| shift mode setup, slow / typical / fast | 50 ns | +14.57 / +18.59 / +20.96 ns | run 20 |
+| Hold, func and mbist, slow / typical / fast | 0.05 ns uncertainty | +0.227 / +0.155 / +0.098 ns | run 20 |
+| Hold, shift, slow / typical / fast | 0.05 ns uncertainty | +0.243 / +0.161 / +0.098 ns | run 20 |
+| Clock pin slew at typical | 150 ps | 133.6 ps | run 20 |
+| Port registers' clock within 0.5 ns of the mean (with macros) | 0.5 ns | 0.307 / 0.201 / 0.138 ns at slow / typical / fast, 36 registers (run 15: 0.96 ns) | run 20 |
+| core_clk tree (plan section 8) | trunk to the middle strip, branches to the four channels and two bands | trunk of 6 repeaters to a hub, 7 branches, branch means 3.262 to 3.344 ns at slow after the tree | run 20 |
+| SRAM clock advance over the SRAMs' own registers, slow (finding B2) | about 1.0 ns | mean 1.010 ns after the tree, 0.878 ns routed | run 20 |
+| Capsule throughput, 40 x 28 box at an unaligned left edge | at most 140 cycles | 140 cycles | run 20, bench test=workload |
+| Coverage (lines, branches) | 90%, 90% | 99.3%, 96.1% | run 20 |
+| Mutants caught (all, control logic) | 85%, 70% | 28 of 30 (93.3%), 20 of 20; the two survivors are shown by unit-bench checks (`runs/mutants.rst`) | run 20 |
+| Outline | 3:2, 5.65 to 5.81 mm2 | 2,952 x 1,968 um (1.500, 5.810 mm2), core 2,891.52 x 1,905.12 um | run 20 |
+| Utilization (cells and macros over core less keep-out) | 52% | 51.5% routed (sign-off's own figure 50.7%) | run 20, check-layout |
+| Standard cells, macros | | 77,739 cells, 1,345,474 um2; 11 macros, 1,449,899 um2 | run 20 |
+| Size (logic cells, ceiling) | 31,000 planned, 62,000 ceiling | 59,346 logic cells (62,697 with ABC buffers) | run 20 |
+| Static IR drop at the fast-ink burst (68.3 mW) | 1.6% per rail | 0.42% (5.09 mV, VDD; VSS 5.03 mV) | run 20 |
+| Static IR drop under the BIST run (65.1 mW) | 1.6% per rail | 0.439% (5.27 mV) | run 20, bist-power |
+| BIST total power against the burst's (finding B5) | no more | 65.12 mW against 68.35 mW; SRAM power 31.46 mW against 10.35 mW (ratio 3.04, a figure, not judged) | run 20, bist-power |
+| DC current density, burst / BIST | 70% of the LEF limit | 26.1% (VDD Metal1) / 24.9% (VDD Metal1) | run 20, current-density and bist-power |
+| Keep-out free below TopMetal2, no TopMetal2 | no cells, no shapes | 0 cells, 0 shapes | run 20, check-layout |
+| Supply taps | 5 VDD, 5 VSS on TopMetal1, south and west | 5 + 5, three south and two west each | run 20, check-layout |
+| Scan chains (finding L5) | 0 to 6 on core_clk, 7 on pen_clk | 7 x 1,230 or 1,231 flops, 451; every chain shifts 0 and 1 through every flop | run 20, scan-shift |
+| TAP and memory BIST on the routed netlist | IDCODE, BYPASS, status, BIST pass and stuck-at fail | 90 of 90 checks | run 20, netlist-bist-tap |
+| Antenna | none | 0 nets (168 at global route, 16 after the detailed route, 2 after the ECO's first round, all repaired) | run 20 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | 0, 0, 0 (run 18: one SRAM output at 66.03 fF against 64) | run 20 |
+| Global route overflow, router violations, opens | 0 | 0, 0, 0 | run 20 |
+| Congestion (finding B4) | no overflow | 0 overflow; channel means 85.4 to 88.6% on Metal2 and Metal3 (layer adjustments included); Metal5 over the banks 53.0 to 54.8% | run 20, make congestion |
+| DRC, LVS | clean | 0 markers, LVS clean | run 20 |
+| Hand-off views read back | every view | 13 of 13 | run 20, make handoff |
+| Release bars (`signoff run --release`) | nothing open | `SIGNOFF PASS ink_renderer: 30 passed` (the record check compared with `runs/signoff.csv`) | run 20 |
 
 ## Known weaknesses
 
 - The flow is not exactly repeatable on this machine: runs 14 and 15 ran the same scripts on 8 threads and
-  came out with other clock trees (branch means) and other misses, so a clean run's figures are not known
-  before it has run.
+  came out with other clock trees (branch means) and other misses, and runs 15 and 17 to 20 needed between 7 and
+  69 branch delay cells, so a clean run's figures are not known before it has run.
 - Setup repair at global route can string long chains of rebuffer cells (48 on run 15's failing path).
-  The ECO fix stage shortens such a chain on a failing endpoint, but the repair that makes them is unchanged.
-- The port register skew miss of run 15 (u_bank_ctrl.gnt_d1[3], 0.96 ns early at slow) has no fix in the
-  flow yet; the bank controller's subtree of the middle branch arrives about 0.8 ns before the branch mean.
+  The ECO fix stage shortens such a chain on a failing endpoint (run 19: 38 in series ahead of four
+  byte-mask pins of bank 1), but the repair that makes them is unchanged.
+- Run 20 meets setup at slow by 0.001 ns (g_pair[0].u_merge.release_slot[0] to u_bank_ctrl.lane_pending).
+  The flow's own extraction read +0.001 ns too, and the ECO fix stage, which acts only on rebuffer chains,
+  left that endpoint as it was. Another tree can miss it.
+- At 603fe5b the ECO fix stage stops with a segmentation fault (sta::Path::vertex) when it shortens a
+  rebuffer chain for one setup endpoint and a second endpoint follows under its margin, since the hold query
+  frees the setup path ends that the loop still reads (run 19). Commit 5b1d109 (branch `eco-fix-path-ends`)
+  reads the setup ends out first, and ran clean on run 19's database (run 19b), but it has had no clean run
+  and is not in the signed-off commit.
+- The tree builder still puts the plain registers of a branch on a subtree that arrives up to about 1 ns
+  before its gated subtrees (core_clk spread 1.76 ns at slow in run 20). Only the port registers are held
+  to the mean, by delay cells or by moving their clock pin up the tree (`runs/port_skew.rst`).
+- The read-data regions hold a bank's registers beside its DOUT edge, not each register beside its own
+  pin, so a DOUT net can run along the edge. The ECO fix stage buffers SRAM outputs over 58 fF on routed
+  parasitics (five in run 18b, one in run 20).
 - The ECO's repairs still judge the nets they add as wire load models (EST-0027). It adds about 400 cells,
   most of them hold buffers, and the ECO fix stage rechecks the slew pins on routed parasitics.
 - A repair after the diodes at global route stopped with EST-0104 even after a new global route, so the
@@ -133,7 +142,7 @@ folder, unless it names another run (records in `runs/`).
   clock edge (`runs/netlist_checks.rst`).
 - The netlist TAP and BIST bench uses the unit benches' SRAM models, since Icarus crashed in the
   top-level bench's models; it checks function, not timing.
-- The hand-off timing models read port setup, hold and clock-to-output up to 0.45 ns better than flat
+- The hand-off timing models read port setup, hold and clock-to-output up to 0.58 ns better than flat
   timing (they leave out uncertainty and the ports' driving cell), the Liberty models list the ten tap
   pins as plain inputs without pg_pin, and the netlist has no supply ports (`doc/integration.rst`).
 - The SRAMs' A_BIST_CLK pins are clocked by the register tree, not the SRAM tree; one leaf reaches two
@@ -174,6 +183,7 @@ It runs the model's self-test, `signoff run signoff/ink_renderer.toml --only loc
 the flow through detailed placement (with the chains stitched), the floorplan and scan target check, and
 `signoff run --early` on the placed database, and ends with a count of passed and failed checks. A run of
 `.ci/run` in a clean clone at commit 14b548c with an empty HOME ended `ci: 5 passed, 0 failed` on 4 threads.
+It was not run again at 603fe5b, whose changes lie in the stages after placement and in `signoff/pending`.
 Other targets:
 
 | Target | Does |
