@@ -48,11 +48,18 @@ proc chain_buffers {path_end} {
   return $chain
 }
 
-set removed {}
+# Each path end is read out before any hold query: a later find_timing_paths
+# frees the path ends of the earlier one, and reading one after that ended
+# in a segmentation fault in sta::Path::vertex (run 19, two endpoints under
+# the margin).
+set setup_ends {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -slack_max $eco_fix_setup_margin -sort_by_slack] {
-  set endpoint [get_full_name [$path_end pin]]
-  set slack [expr {[$path_end slack] * 1e9}]
-  set chain [chain_buffers $path_end]
+  lappend setup_ends [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e9}] [chain_buffers $path_end]]
+}
+
+set removed {}
+foreach setup_end $setup_ends {
+  lassign $setup_end endpoint slack chain
   if {[llength $chain] < 2} {
     puts [format "eco fix: %s %.3f ns, no buffer chain" $endpoint $slack]
     continue
