@@ -27,7 +27,7 @@ proc neighbours {inst} {
   foreach cell [get_cells -quiet [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -only_cells -flat]] {
     lappend registers $cell
   }
-  return [lsort -unique $registers]
+  return [sort_sta_objects $registers]
 }
 
 proc find_neighbours {srams} {

@@ -174,3 +174,33 @@ proc connect_supplies {} {
   add_global_connection -net VSS -pin_pattern {^VSS!$}      -ground
   global_connect
 }
+
+# Database and timing objects are Tcl handles that spell a memory address,
+# and the addresses change from run to run. A list of them is put in order
+# by name, never by the handle, so that a stage does its edits in the same
+# order every time (two clean runs of 925cbf5 parted at the scan stage:
+# the flops were swapped in address order, and each net's pin order
+# followed it).
+proc sort_db_objects {objects} {
+  set named [dict create]
+  foreach object $objects {
+    dict set named [$object getName] $object
+  }
+  set sorted {}
+  foreach name [lsort [dict keys $named]] {
+    lappend sorted [dict get $named $name]
+  }
+  return $sorted
+}
+
+proc sort_sta_objects {objects} {
+  set named [dict create]
+  foreach object $objects {
+    dict set named [get_full_name $object] $object
+  }
+  set sorted {}
+  foreach name [lsort [dict keys $named]] {
+    lappend sorted [dict get $named $name]
+  }
+  return $sorted
+}

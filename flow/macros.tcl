@@ -185,9 +185,9 @@ proc dout_registers {sram prefix pattern} {
         }
       }
     }
-    set nets [lsort -unique $next]
+    set nets [sort_db_objects $next]
   }
-  return [lsort -unique $found]
+  return [sort_db_objects $found]
 }
 
 # Rows beside the DOUT edge, whole rows only and clear of the halo. The

@@ -28,7 +28,7 @@ foreach clock $scan_clocks {
 
 set replaced 0
 set excluded 0
-foreach inst [lsort -unique $registers] {
+foreach inst [sort_db_objects $registers] {
   set name   [$inst getName]
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} continue
