@@ -4,7 +4,7 @@
 
 FLOW      ?= flow
 BUILD     := build/$(FLOW)
-THREADS   ?= 4
+THREADS   ?= 8
 OVERRIDES ?=
 
 export FLOW_BUILD     := $(BUILD)
@@ -88,7 +88,7 @@ $(BUILD)/3_place_report.sha: $(BUILD)/3_place.odb FORCE
 $(BUILD)/3_place_picture.sha: $(BUILD)/3_place.def FORCE
 	$(call stage_hash,$< flow/picture.py,)
 $(BUILD)/4_1_cts_tree.sha: $(BUILD)/3_place.odb FORCE
-	$(call stage_hash,$< flow/cts.tcl flow/clock_trunk.tcl flow/clock_advance.tcl $(COMMON),Clock tree)
+	$(call stage_hash,$< flow/cts.tcl flow/clock_trunk.tcl flow/clock_leaves.tcl flow/clock_advance.tcl $(COMMON),Clock tree)
 $(BUILD)/4_1_cts.sha: $(BUILD)/4_1_cts_tree.odb FORCE
 	$(call stage_hash,$< flow/cts_sram.tcl flow/clock_trunk.tcl flow/clock_advance.tcl $(COMMON),Clock tree)
 $(BUILD)/4_cts.sha: $(BUILD)/4_1_cts.odb FORCE

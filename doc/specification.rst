@@ -1030,16 +1030,71 @@ and the scan pins on the north edge. The supply taps are given in section
 9 Clock tree
 ============
 
+9.1 Trunk and branches
+----------------------
+
 core_clk enters at the north edge beside the keep-out. A trunk carries it to
 a hub in the middle strip, which branches to the four channels, the south
 band, the north band and the middle strip itself. The trunk and every branch
 are sg13g2_buf_16 repeaters at most 300 um apart, and each branch ends in a
-tap buffer at the centre of its channel or band. Every register clock pin
-joins the nearest tap, and the tree builder builds one tree under each tap
-and under each clock gate, with leaf nets of at most eight sinks. The
-branches differ in depth, so sg13g2_buf_4 delay cells at the heads of the
-early ones bring every branch's mean arrival within 0.08 ns of the latest.
-pen_clk and tck have small local trees from their pins.
+tap buffer at the centre of its channel or band. The branches differ in
+depth, so sg13g2_buf_4 delay cells at the heads of the early ones bring
+every branch's mean arrival within 0.08 ns of the latest. pen_clk and tck
+have small local trees from their pins.
+
+9.2 Leaf drivers
+----------------
+
+Below the taps, every core_clk register clock pin is driven by a leaf driver
+placed at the centre of a small group of registers, and every register is
+two cells below its branch's tree.
+
+==================  =================================  ===========  ==============================
+Registers           Group                              First cell   Leaf buffer
+==================  =================================  ===========  ==============================
+Gated               one gate's, at most 8, 150 um      copy of the  sg13g2_buf_8
+                    across                             gate
+Free, A_BIST_CLK    one branch's, at most 8, 80 um     sg13g2_buf_2 sg13g2_buf_4
+                    across
+==================  =================================  ===========  ==============================
+
+Each clock gate's registers are split by place, and each group gets its own
+copy of the gate (sg13g2_slgcp_1, on the original's GATE and SCE nets) and a
+leaf buffer. The copy joins the nearest tap and drives the leaf buffer
+alone, because the kit's only clock gate reaches 0.12 ns of slew at the slow
+corner with about 17 fF, three or four registers. A gated leaf net switches
+only in the cycles that its gate passes, so gated groups may be wider and
+their buffer larger than the free ones, whose nets switch every cycle. The
+tree builder then builds one tree under each tap over the leaf drivers'
+inputs, with clusters of at most eight within 120 um driven by
+sg13g2_buf_8, and sg13g2_buf_8 tree buffers. Every net stays within the
+kit's fanout limit of 8.
+
+In the first release each clock gate had a tree of its own from where the
+placer had put it. A merge slot's 73 registers lie across 1.1 mm, and such a
+tree took 33 sg13g2_buf_16. Those trees drew most of the 28.6 mW of the
+clock network at the fast-ink burst (run 20), and the gated registers
+arrived up to 1.75 ns apart from the branch's free registers.
+
+9.3 Targets
+-----------
+
+The tree is built to the following targets. The slew and skew figures are
+at the slow corner unless stated.
+
+=====================================================  ==================
+Quantity                                               Target
+=====================================================  ==================
+core_clk register clock arrival spread (SRAMs apart)   0.6 ns or less
+Clock pin slew at the typical corner                   under 150 ps
+Clock pin slew as built                                0.12 ns
+Clock tree and clock gates at the fast-ink burst       14 mW or less
+Total power at the fast-ink burst                      55 mW or less
+Mean SRAM clock advance                                1.0 +/- 0.08 ns
+=====================================================  ==================
+
+9.4 SRAM clock
+--------------
 
 The SRAM clock pins have a tree of their own from the same pin. A feed
 buffer beside the pin drives repeaters to a second hub in the middle strip,

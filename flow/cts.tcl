@@ -17,17 +17,21 @@ set_dont_use [get_lib_cells -quiet $dont_use]
 # The tree builder would balance the SRAMs with the registers. Their clock
 # pins are taken off core_clk here and get a tree of their own from the
 # port in cts_sram.tcl, so that they can be clocked ahead of the registers.
-# The pins stay on a net of their own meanwhile.
+# The pins stay on a net of their own meanwhile. A_BIST_CLK goes with
+# A_CLK: the macro runs from it under BIST, but its views time A_DOUT from
+# A_CLK alone, so the two must arrive together.
 set core_net [[$block findBTerm core_clk] getNet]
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm A_CLK]
-  if {[$pin getNet] ne $core_net} {
-    error "[$inst getName]/A_CLK is not on core_clk"
+  foreach name {A_CLK A_BIST_CLK} {
+    set pin [$inst findITerm $name]
+    if {[$pin getNet] ne $core_net} {
+      error "[$inst getName]/$name is not on core_clk"
+    }
+    $pin disconnect
+    lappend sram_pins $pin
   }
-  $pin disconnect
-  lappend sram_pins $pin
 }
 set sram_net [odb::dbNet_create $block sram_clk]
 foreach pin $sram_pins {
@@ -43,17 +47,32 @@ source [file join [file dirname [info script]] clock_trunk.tcl]
 set branches [build_clock_trunk]
 
 # ============================================================================
+# Leaf drivers
+# ============================================================================
+
+# With the leaf style, every core_clk register gets a leaf driver beside
+# it, a copy of its clock gate or a leaf buffer (clock_leaves.tcl), and
+# the tree builder builds over the leaf drivers only
+set leaf_nets {}
+if {$clock_tree_style eq "leaves"} {
+  source [file join [file dirname [info script]] clock_leaves.tcl]
+  set leaf_nets [build_clock_leaves $branches]
+} elseif {$clock_tree_style ne "gate_trees"} {
+  error "unknown clock_tree_style $clock_tree_style"
+}
+
+# ============================================================================
 # Register trees
 # ============================================================================
 
-# One tree under each branch tap, under each clock gate, and from the
-# pen_clk and tck pins. With a list of nets the tree builder builds only
-# those, so every gated clock net is named too.
+# One tree under each branch tap, under each clock gate that has no leaf
+# drivers, and from the pen_clk and tck pins. With a list of nets the tree
+# builder builds only those, so every gated clock net is named too.
 set tree_nets [lmap {name net} $branches {$net getName}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $clock_gate_master} continue
   set net [[$inst findITerm GCLK] getNet]
-  if {$net ne "NULL"} {
+  if {$net ne "NULL" && [$net getName] ni $leaf_nets} {
     lappend tree_nets [$net getName]
   }
 }
@@ -61,13 +80,23 @@ foreach port {pen_clk tck} {
   lappend tree_nets [[[$block findBTerm $port] getNet] getName]
 }
 puts "tree nets: [llength $tree_nets]"
+if {[llength $leaf_nets]} {
+  set_cts_config -skip_nets $leaf_nets
+}
 
 estimate_parasitics -placement
 
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $clock_buffers -root_buf $clock_root_buffer \
+set tree_options {}
+if {$clock_sink_buffer ne ""} {
+  lappend tree_options -sink_clustering_buffer $clock_sink_buffer
+}
+if {$clock_tree_buffer ne ""} {
+  lappend tree_options -tree_buf $clock_tree_buffer
+}
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $clock_buffers -root_buf $clock_tree_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_sink_cluster \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -distance_between_buffers $clock_buffer_distance -apply_ndr none
+  -distance_between_buffers $clock_buffer_distance -apply_ndr none {*}$tree_options
 repair_clock_nets
 
 # The branches' trees differ in depth: delay cells at the heads of the

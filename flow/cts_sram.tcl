@@ -74,7 +74,7 @@ set srams [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
 set neighbours [find_neighbours $srams]
 
 set_propagated_clock [all_clocks]
-set_clock_latency 0 [get_pins -of_objects $srams -filter "lib_pin_name == A_CLK"]
+set_clock_latency 0 [get_pins -of_objects $srams -filter "lib_pin_name =~ A*_CLK"]
 
 # The SRAM branches' own balance, by delay cells at their heads
 set means [balance_branches $sram_branches]
@@ -92,7 +92,7 @@ dict for {name mean} $means {
 # the slow corner gets a buffer beside it.
 estimate_parasitics -placement
 set pin_buffers 0
-foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_CLK]] {
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -of_objects $srams -filter "lib_pin_name =~ A*_CLK"]] {
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   if {$slew <= $clock_pin_slew} continue
   set iterm [sta::sta_to_db_pin $pin]
@@ -161,8 +161,10 @@ report_clock_latency -include_internal_latency > $build_dir/4_1_cts_latency.rpt
 # SRAM root onto core_clk)
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  if {[lsearch -exact [clock_source_cells [$inst findITerm A_CLK]] sram_clk_feed_cell] < 0} {
-    error "[$inst getName]/A_CLK is not clocked through the SRAM feed"
+  foreach name {A_CLK A_BIST_CLK} {
+    if {[lsearch -exact [clock_source_cells [$inst findITerm $name]] sram_clk_feed_cell] < 0} {
+      error "[$inst getName]/$name is not clocked through the SRAM feed"
+    }
   }
 }
 

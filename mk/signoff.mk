@@ -2,7 +2,8 @@
 # signoff.mk : project checks beside the sign-off command
 # ============================================================================
 
-OWN_CHECKS    := scan-shift xcheck netlist-bist-tap current-density check-layout bist-power
+OWN_CHECKS    := scan-shift xcheck netlist-bist-tap current-density check-layout bist-power \
+                 clock-tree clock-power
 LAYOUT_STAGE  ?= 6_final
 SIGNOFF_MAIN  := build/signoff/ink_renderer
 SIGNOFF_VARS  := -D final=$(BUILD)
@@ -70,6 +71,32 @@ current-density: $(BUILD)/6_final.def
 	  $(foreach master,$(SRAM_MASTERS),--lef $(SRAM_LEF)/$(master).lef) \
 	  --def $(BUILD)/6_final.def \
 	  $(SIGNOFF_MAIN)/ir/VDD.current.csv $(SIGNOFF_MAIN)/ir/VSS.current.csv
+
+# ============================================================================
+# Clock tree and its power
+# ============================================================================
+
+# core_clk register clock arrival on the final parasitics at each corner,
+# the SRAM clock pins apart; the spread at slow is judged
+CLOCK_SPREAD_BAR := 0.6
+clock-tree: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/own
+	@status=0; \
+	for corner in slow typ fast; do \
+	  spef=$(BUILD)/6_final_$$corner.spef; test $$corner = typ && spef=$(BUILD)/6_final.spef; \
+	  bar=; test $$corner = slow && bar=$(CLOCK_SPREAD_BAR); \
+	  CLOCK_DB=$(BUILD)/6_final.odb CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef CLOCK_SPREAD_BAR=$$bar \
+	    CLOCK_REPORT=$(BUILD)/own/clock_tree_$$corner.txt FLOW_BUILD=$(BUILD) \
+	    $(OPENROAD) scripts/clock_tree_figures.tcl > $(BUILD)/own/clock_tree_$$corner.log 2>&1 || status=1; \
+	  cat $(BUILD)/own/clock_tree_$$corner.txt || status=1; \
+	done; \
+	test $$status -eq 0
+
+# Clock tree and clock gates from sign-off's power table at the burst
+clock-power:
+	@mkdir -p $(BUILD)/own
+	python3 scripts/power_groups.py $(SIGNOFF_MAIN)/power/instances.tsv --bar 14 --total-bar 55 \
+	  --pending tb/pending --report $(BUILD)/own/power_groups.txt
 
 # ============================================================================
 # Layout
