@@ -53,10 +53,15 @@ set branches [build_clock_trunk]
 # With the leaf style, every core_clk register gets a leaf driver beside
 # it, a copy of its clock gate or a leaf buffer (clock_leaves.tcl), and
 # the tree builder builds over the leaf drivers only
+# The leaf drivers are legalized before the tree builder reads them: it
+# keys its sinks by pin position, and two gate copies left on one group
+# centre lost one of them with its registers' clock (run 23 of b914d8c).
 set leaf_nets {}
 if {$clock_tree_style eq "leaves"} {
   source [file join [file dirname [info script]] clock_leaves.tcl]
   set leaf_nets [build_clock_leaves $branches]
+  detailed_placement
+  check_placement -verbose
 } elseif {$clock_tree_style ne "gate_trees"} {
   error "unknown clock_tree_style $clock_tree_style"
 }
@@ -80,9 +85,6 @@ foreach port {pen_clk tck} {
   lappend tree_nets [[[$block findBTerm $port] getNet] getName]
 }
 puts "tree nets: [llength $tree_nets]"
-if {[llength $leaf_nets]} {
-  set_cts_config -skip_nets $leaf_nets
-}
 
 estimate_parasitics -placement
 
@@ -98,6 +100,20 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $clock_buffers -r
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -apply_ndr none {*}$tree_options
 repair_clock_nets
+
+# Every register and clock gate keeps a clock
+set unclocked {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || (![$master isSequential] && [$master getName] ne $clock_gate_master)} continue
+  set pin [$inst findITerm CLK]
+  if {$pin ne "NULL" && [$pin getNet] eq "NULL"} {
+    lappend unclocked [$inst getName]
+  }
+}
+if {[llength $unclocked]} {
+  error "[llength $unclocked] registers or clock gates lost their clock: [lrange $unclocked 0 4]"
+}
 
 # The branches' trees differ in depth: delay cells at the heads of the
 # early ones
