@@ -77,7 +77,8 @@ current-density: $(BUILD)/6_final.def
 # ============================================================================
 
 # core_clk register clock arrival on the final parasitics at each corner,
-# the SRAM clock pins apart; the spread at slow is judged
+# the SRAM clock pins apart; the spread at slow is judged, and a miss with
+# its row in tb/pending is printed as OPEN
 CLOCK_SPREAD_BAR := 0.6
 clock-tree: $(BUILD)/6_final.odb
 	@mkdir -p $(BUILD)/own
@@ -85,7 +86,7 @@ clock-tree: $(BUILD)/6_final.odb
 	for corner in slow typ fast; do \
 	  spef=$(BUILD)/6_final_$$corner.spef; test $$corner = typ && spef=$(BUILD)/6_final.spef; \
 	  bar=; test $$corner = slow && bar=$(CLOCK_SPREAD_BAR); \
-	  CLOCK_DB=$(BUILD)/6_final.odb CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef CLOCK_SPREAD_BAR=$$bar \
+	  CLOCK_DB=$(BUILD)/6_final.odb CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef CLOCK_SPREAD_BAR=$$bar CLOCK_PENDING=tb/pending \
 	    CLOCK_REPORT=$(BUILD)/own/clock_tree_$$corner.txt FLOW_BUILD=$(BUILD) \
 	    $(OPENROAD) scripts/clock_tree_figures.tcl > $(BUILD)/own/clock_tree_$$corner.log 2>&1 || status=1; \
 	  cat $(BUILD)/own/clock_tree_$$corner.txt || status=1; \

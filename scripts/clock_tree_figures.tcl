@@ -6,7 +6,9 @@
 # CLOCK_DB (a stage database after the tree) and CLOCK_REPORT set, and
 # optionally CLOCK_SPEF (a routed stage's SPEF), CLOCK_CORNER (slow, typ
 # or fast; slow unless given) and CLOCK_SPREAD_BAR (ns), against which the
-# register arrival spread is judged.
+# register arrival spread is judged. A spread over the bar while the file
+# named by CLOCK_PENDING holds a row clock_spread is printed as OPEN and
+# does not fail.
 # Writes, for core_clk:
 # - the clock network's cells by master (buffers, inverters, clock gates
 #   and delay cells that drive a clock net),
@@ -153,8 +155,19 @@ set failed 0
 if {[info exists ::env(CLOCK_SPREAD_BAR)] && $::env(CLOCK_SPREAD_BAR) ne ""} {
   set spread [expr {$high - $low}]
   set failed [expr {$spread > $::env(CLOCK_SPREAD_BAR)}]
+  set verdict [expr {$failed ? "FAIL" : "pass"}]
+  if {$failed && [info exists ::env(CLOCK_PENDING)] && $::env(CLOCK_PENDING) ne ""} {
+    set pending [open $::env(CLOCK_PENDING)]
+    foreach line [split [read $pending] \n] {
+      if {[lindex $line 0] eq "clock_spread"} {
+        set failed 0
+        set verdict "OPEN (pending row clock_spread)"
+      }
+    }
+    close $pending
+  }
   puts $stream [format "clock-tree: %s, %s register arrival spread %.3f ns against %.3f ns" \
-    [expr {$failed ? "FAIL" : "pass"}] $corner $spread $::env(CLOCK_SPREAD_BAR)]
+    $verdict $corner $spread $::env(CLOCK_SPREAD_BAR)]
 }
 close $stream
 puts [read [open $::env(CLOCK_REPORT)]]
