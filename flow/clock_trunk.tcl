@@ -199,7 +199,7 @@ proc clock_sinks {net} {
             lappend nets [$pin getNet]
           }
         }
-      } elseif {[[$iterm getMTerm] getName] in {CLK A_CLK A_BIST_CLK}} {
+      } elseif {[[$iterm getMTerm] getName] in [concat CLK $::clock_sram_pins]} {
         lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
       }
     }

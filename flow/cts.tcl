@@ -17,14 +17,15 @@ set_dont_use [get_lib_cells -quiet $dont_use]
 # The tree builder would balance the SRAMs with the registers. Their clock
 # pins are taken off core_clk here and get a tree of their own from the
 # port in cts_sram.tcl, so that they can be clocked ahead of the registers.
-# The pins stay on a net of their own meanwhile. A_BIST_CLK goes with
-# A_CLK: the macro runs from it under BIST, but its views time A_DOUT from
-# A_CLK alone, so the two must arrive together.
+# The pins stay on a net of their own meanwhile. In the leaf style
+# A_BIST_CLK goes with A_CLK (clock_sram_pins): the macro runs from it under
+# BIST, but its views time A_DOUT from A_CLK alone, so the two must arrive
+# together.
 set core_net [[$block findBTerm core_clk] getNet]
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  foreach name {A_CLK A_BIST_CLK} {
+  foreach name $clock_sram_pins {
     set pin [$inst findITerm $name]
     if {[$pin getNet] ne $core_net} {
       error "[$inst getName]/$name is not on core_clk"

@@ -73,8 +73,13 @@ source [file join [file dirname [info script]] clock_advance.tcl]
 set srams [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
 set neighbours [find_neighbours $srams]
 
+if {"A_BIST_CLK" in $clock_sram_pins} {
+  set sram_clock_pins [get_pins -of_objects $srams -filter "lib_pin_name =~ A*_CLK"]
+} else {
+  set sram_clock_pins [get_pins -hierarchical */A_CLK]
+}
 set_propagated_clock [all_clocks]
-set_clock_latency 0 [get_pins -of_objects $srams -filter "lib_pin_name =~ A*_CLK"]
+set_clock_latency 0 $sram_clock_pins
 
 # The SRAM branches' own balance, by delay cells at their heads
 set means [balance_branches $sram_branches]
@@ -92,7 +97,7 @@ dict for {name mean} $means {
 # the slow corner gets a buffer beside it.
 estimate_parasitics -placement
 set pin_buffers 0
-foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -of_objects $srams -filter "lib_pin_name =~ A*_CLK"]] {
+foreach pin [concat [get_pins -hierarchical */CLK] $sram_clock_pins] {
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   if {$slew <= $clock_pin_slew} continue
   set iterm [sta::sta_to_db_pin $pin]
@@ -161,7 +166,7 @@ report_clock_latency -include_internal_latency > $build_dir/4_1_cts_latency.rpt
 # SRAM root onto core_clk)
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  foreach name {A_CLK A_BIST_CLK} {
+  foreach name $clock_sram_pins {
     if {[lsearch -exact [clock_source_cells [$inst findITerm $name]] sram_clk_feed_cell] < 0} {
       error "[$inst getName]/$name is not clocked through the SRAM feed"
     }

@@ -260,13 +260,21 @@ set routability_driven 1
 set clock_root_buffer      sg13g2_buf_16
 set clock_buffer_distance  100.0
 
-# Below each branch tap, every register has a leaf driver beside it: a
-# copy of its clock gate and a leaf buffer, or a head and a leaf buffer
-# (clock_leaves.tcl). Gated groups may be wider, since their nets switch
-# only when the gate passes. The tree builder then builds one tree under
-# each tap over the leaf drivers. gate_trees, the first release's style,
-# gave each clock gate a tree of its own instead (overrides/gate_trees.tcl).
-set clock_tree_style         leaves
+# Below each branch tap, each clock gate gets a tree of its own from where
+# the placer put it, and the free registers one tree a branch (release
+# 1.0). The leaf style (overrides/clock_leaves.tcl, clock_leaves.tcl) puts
+# a leaf driver beside every group of registers instead: a copy of its
+# clock gate and a leaf buffer, or a head and a leaf buffer, under one tree
+# a branch. The leaf settings below serve that style only.
+set clock_tree_style         gate_trees
+set clock_sram_pins          {A_CLK}
+set clock_buffers            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_tree_root_buffer   sg13g2_buf_16
+set clock_sink_buffer        ""
+set clock_tree_buffer        ""
+set clock_sink_cluster       8
+set clock_cluster_diameter   60.0
+
 set clock_leaf_size          8
 set clock_leaf_diameter      80.0
 set clock_leaf_head_buffer   sg13g2_buf_2
@@ -276,13 +284,6 @@ set clock_gate_leaf_fanout   1
 set clock_gate_leaf_buffer   sg13g2_buf_8
 set clock_gate_small_group   5
 set clock_gate_small_buffer  sg13g2_buf_4
-
-set clock_buffers            {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set clock_tree_root_buffer   sg13g2_buf_8
-set clock_sink_buffer        sg13g2_buf_8
-set clock_tree_buffer        sg13g2_buf_8
-set clock_sink_cluster       8
-set clock_cluster_diameter   120.0
 
 # Trunk, branch and SRAM feed wires get a repeater every 300 um. Every
 # clock pin, SRAM or register, whose slew at the slow corner still exceeds
@@ -308,13 +309,11 @@ set setup_margin      0.05
 set hold_margin       0.08
 
 # Delay cells in front of a clock gate whose enable has less slack than the
-# margin: one per step of missing slack, two at most. A gate sits two
-# cells above its registers, so only an enable still short after repair
-# gets them.
+# margin: one per step of missing slack, three at most
 set clock_gate_master sg13g2_slgcp_1
-set clock_gate_margin 0.15
+set clock_gate_margin 0.6
 set clock_gate_step   0.2
-set clock_gate_cells  2
+set clock_gate_cells  3
 
 # A gate enable that still misses gets this buffer beside its driver
 set clock_gate_enable_buffer sg13g2_buf_8
