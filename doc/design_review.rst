@@ -150,3 +150,65 @@ R6   With 8 lanes a 40 x 28 box needs all 140      high      A word queue at eac
      a line, about 150 cycles without defer                  under the same rules.
      conflicts.
 ===  ============================================  ========  ============================================  ========================
+
+3 Clock tree review
+===================
+
+The clock tree of section 9 was reviewed before it was built, by a reviewer
+who had no part in it and had only the requirements and the specification.
+The review worked the cases below through the plan by hand, from the kit's
+Liberty tables and with wire lengths from random placements, and ran no
+timing or placement tool. Seven faults were shown. Runs 25 and 26 are the
+two clean builds of the tree, which is a flow variant until its targets
+are met (runs/clock_tree.rst).
+
+===  ============================================  ========  ============================================  ========================
+ID   Failing case                                  Severity  Fix, or reason for none                       Covered by
+===  ============================================  ========  ============================================  ========================
+C1   Under BIST the macro runs from A_BIST_CLK,    high      A_BIST_CLK joins A_CLK on the SRAM tree, so   signoff timing (mbist),
+     which the plan drove like a free register,              both pins take the advance and the A_CLK      flow check in
+     while its views time A_DOUT from A_CLK,                 arcs describe the BIST read. The tree stage   cts_sram.tcl
+     which is advanced 1.0 ns. The 512x64 BIST               stops if either pin bypasses the SRAM feed.
+     read then shows 2.31 ns of slack against                This holds for the leaf style. The default
+     1.30 ns, and the 1,410 A_BIST inputs need               tree keeps release 1.0's arrangement, which
+     0.9 to 1.0 ns of hold delay at slow.                    has the same fault.
+
+C2   The free-running part of the tree (tap        medium    Groups of at most five gated registers get    clock-power,
+     trees, gate copies' clock pins, free                    sg13g2_buf_4 in place of sg13g2_buf_8. The    runs 25, 26
+     leaves) alone comes to 13.4 to 14.2 mW, and             14 mW target stays, and the measured figure
+     at 25% of gates open the clock network                  is judged by the clock-power check.
+     reaches 21.6 mW, against the 14 mW target.
+
+C3   A free sg13g2_buf_4 with eight registers      low       No change. The tree stage gives any clock     cts_sram.tcl pin
+     across 80 um drives 58 to 62 fF and reaches             pin over 0.12 ns at slow a buffer of its      buffers, signoff
+     0.114 to 0.126 ns at slow, over the 0.12 ns             own, and the limit of 150 ps at typical       clocks
+     build target (0.08 ns at typical).                      holds.
+
+C4   A gate copy placed away from its leaf         low       The copy and its leaf buffer are placed at    not measured (open)
+     buffer passes 0.12 ns on GCLK at slow at                the same point, the group's centre, and
+     about 50 um.                                            only legalization separates them. GCLK slew
+                                                             is not read by any check yet.
+
+C5   No branch serves the west strip (decoder,     low       No eighth branch. Its registers join the      clock-tree (spread)
+     filter, capsule setup), whose registers lie             nearest tap, whose tree reaches them, and
+     up to 1,009 um from a tap, about 0.46 ns of             the spread target holds with that depth.
+     extra depth.
+
+C6   The plan set no port register skew and did    low       Section 9.3 carries the 0.5 ns target. The    signoff clocks
+     not say which leaves drive port registers.              tree stage and the ECO stage move an early
+     The leaf level alone spans up to 0.12 ns at             or late port register, as in release 1.0.
+     slow.
+
+C7   A merge slot's 73 registers need ten gate     low       The fanout rule is stated for clock nets,     signoff timing (func)
+     copies on one GATE net across 1.1 mm, about             and section 11 has a line for the enable.
+     0.7 ns of buffering, and each copy is
+     clocked 0.36 ns ahead of its registers.
+===  ============================================  ========  ============================================  ========================
+
+The cases that held were the match of gated and free leaves (0.362 against
+0.321 ns at slow, 0.151 against 0.135 ns at fast), enable hold at fast, the
+SRAM advance (moved by 0.06 ns at most), hold at fast between the earliest
+and latest leaves (0.145 ns of margin), scan shift (every copy's SCE is on
+scan_en) and the slew of gated leaves (0.083 to 0.097 ns at slow). The
+review did not check how the equivalence check treats gate copies, reset
+recovery or test_mode.

@@ -1045,9 +1045,12 @@ have small local trees from their pins.
 9.2 Leaf drivers
 ----------------
 
-Below the taps, every core_clk register clock pin is driven by a leaf driver
-placed at the centre of a small group of registers, and every register is
-two cells below its branch's tree.
+The flow builds two trees below the taps. The default gives every clock
+gate a tree of its own from where the placer put it, and the free registers
+one tree a branch (release 1.0). The leaf style, a flow variant until it
+meets the targets of section 9.3, drives every core_clk register clock pin
+from a leaf driver placed at the centre of a small group of registers, so
+that every register is two cells below its branch's tree.
 
 ==================  =================================  ===========  ==============================
 Registers           Group                              First cell   Leaf buffer
@@ -1070,17 +1073,16 @@ inputs, with clusters of at most eight within 120 um driven by
 sg13g2_buf_8, and sg13g2_buf_8 tree buffers. Every net stays within the
 kit's fanout limit of 8.
 
-In the first release each clock gate had a tree of its own from where the
-placer had put it. A merge slot's 73 registers lie across 1.1 mm, and such a
-tree took 33 sg13g2_buf_16. Those trees drew most of the 28.6 mW of the
+In the default tree a merge slot's 73 registers lie across 1.1 mm, and
+their gate's tree took 33 sg13g2_buf_16. Those trees drew most of the 28.6 mW of the
 clock network at the fast-ink burst (run 20), and the gated registers
 arrived up to 1.75 ns apart from the branch's free registers.
 
 9.3 Targets
 -----------
 
-The tree is built to the following targets. The slew and skew figures are
-at the slow corner unless stated.
+The leaf style is built to the following targets. The slew and skew
+figures are at the slow corner unless stated.
 
 =====================================================  ==================
 Quantity                                               Target
@@ -1091,7 +1093,15 @@ Clock pin slew as built                                0.12 ns
 Clock tree and clock gates at the fast-ink burst       14 mW or less
 Total power at the fast-ink burst                      55 mW or less
 Mean SRAM clock advance                                1.0 +/- 0.08 ns
+Port register clock skew                               0.5 ns or less
 =====================================================  ==================
+
+The fanout limit of 8 applies to clock nets. A gate's enable (GATE) and
+test enable (SCE) nets reach every copy and are buffered like data nets.
+In the leaf style the SRAMs' A_BIST_CLK pins share the SRAM tree with
+A_CLK, because the macros' views time A_DOUT from A_CLK alone while the
+macro runs from A_BIST_CLK under BIST, so both pins must arrive together.
+The default tree leaves A_BIST_CLK on the register tree.
 
 9.4 SRAM clock
 --------------
@@ -1197,6 +1207,7 @@ Path                                           Budget                           
 register to 512x64 A_WEN, A_MEN                8.62 - 0.25 - 1.0 (advance) - 0.97                 6.40 ns
 read-data register to A_DIN, A_BM via merge    8.62 - 0.25 - 1.0 (advance) + 0.31                 7.68 ns
 register to SRAM input, hold at slow           1.38 - 1.0 (advance) + 0.05                        0.43 ns
+register to clock gate enable (GATE)           8.62 - 0.25 - 0.36 (gate ahead) - 0.20 (setup)     7.81 ns
 pix_* to input register                        8.62 - 0.25 - 3.9                                  4.47 ns
 output register to drv_*                       8.62 - 0.25 - 4.3                                  4.07 ns
 pen_* in and out                               20 - 0.25 - 8                                      11.75 ns
@@ -1205,5 +1216,9 @@ scan_in, scan_out in shift                     50 - 0.25 - 25                   
 =============================================  =================================================  ========
 
 The hold line is the least delay that a path to an SRAM input must have. Each
-other figure is the most that clock-to-output, logic and wire may take.
+other figure is the most that clock-to-output, logic and wire may take. A
+clock gate copy is clocked about 0.36 ns at the slow corner before its
+registers, by its own delay and its leaf buffer's, and an enable net that
+reaches ten copies across 1.1 mm takes about 0.7 ns of buffering within
+its line.
 Logic between two registers is held to about 25 sg13g2 gate levels.

@@ -61,9 +61,35 @@ Run  Record               Commit        Stage      WNS (ns)  TNS      Hold      
                           ECO fix
 20   closure.rst          603fe5b,      sign-off   +0.001    0        +0.098    0         0      1,345,474 um2
                           clean clone   (PASS)
+21   repeatability.rst    0e8c681,      sign-off   +0.083    0        +0.081    0         0      1,348,125 um2
+                          clean clone   (PASS)
+22   repeatability.rst    0e8c681,      sign-off   +0.083    0        +0.081    0         0      1,348,125 um2
+                          clean clone   (PASS)
+23   clock_tree.rst       b914d8c,      tree       n/a       n/a      n/a       not run   n/a    n/a
+                          clean clone   repair
+                                        (stopped)
+24   clock_tree.rst       b914d8c,      tree       n/a       n/a      n/a       not run   n/a    n/a
+                          clean clone   repair
+                                        (stopped)
+25   clock_tree.rst       27347c6,      sign-off   +0.196    0        +0.043    0         0      1,238,633 um2
+                          clean clone   (PASS)
+26   repeatability.rst    27347c6,      sign-off   +0.196    0        +0.043    0         0      1,238,633 um2
+                          clean clone   (PASS)
+27   clock_tree.rst       f053f3a,      tree       +0.083    0        +0.071    not run   n/a    n/a
+                          clean clone   repair
+28   clock_tree.rst       f053f3a,      tree       +0.046    0        +0.071    not run   n/a    n/a
+                          leaf variant  repair
 ===  ===================  ============  =========  ========  =======  ========  ========  =====  ==============
 
-Runs 5, 8 to 10, 12 to 18 and 20 give sign-off's figures (runs 16b, 18b and 19b only
+Runs 21 and 22 were started together from one commit on one machine, and so
+were runs 23 and 24 and runs 25 and 26. Runs 21, 22 and 27 have release
+1.0's tree. Runs 23 to 26 and 28 have the leaf-driver tree of section 9 of
+the specification, and runs 23 and 24 stopped at the tree stage's check of
+the constraints with four registers unclocked (runs/clock_tree.rst). Runs 27
+and 28 went as far as the repaired tree only, and give the flow's own
+figures there.
+
+Runs 5, 8 to 10, 12 to 18, 20 to 22, 25 and 26 give sign-off's figures (runs 16b, 18b and 19b only
 their clocks, slack and electrical checks) (TNS is the sum of the misses as
 sign-off prints it; hold is the worst of every mode and corner). Run 6 and
 7 give the flow's own figures after the clock tree. Run 8 is at the

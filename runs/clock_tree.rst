@@ -1,0 +1,193 @@
+.. ============================================================================
+.. clock_tree.rst : the core_clk tree rebuilt for power and skew, runs 20 to 26
+.. ============================================================================
+
+===========================
+Clocks: leaf-driver tree
+===========================
+
+1 Before
+========
+
+Release 1.0 (run 20, 603fe5b) built one tree under each branch tap for the
+free registers and one tree under every clock gate, from wherever the
+placer had put the gate. The tree builder chose its sink buffer for a wire
+as long as the core, which only sg13g2_buf_16 can drive, so nearly every
+tree buffer was an sg13g2_buf_16. Its log for a merge slot's gate reads::
+
+    [INFO CTS-0098] Clock net "g_pair\[0\].u_merge.g_slot\[1\].slot_clk"
+    [INFO CTS-0099]  Sinks 80
+    [INFO CTS-0101]  Average sink wire length 655.32 um
+    [INFO CTS-0102]  Path depth 6 - 6
+    [INFO CTS-0207]  Dummy loads inserted 7
+
+The 73 registers of that slot lie across 1.1 mm and took 33 buffers. 6,922
+of the 8,619 core_clk registers sit behind one of 217 gates. Sign-off's
+power table at the fast-ink burst gave the clock tree and the gates 28.63 mW
+of 68.35 mW (scripts/power_groups.py), and the tree's latency report after
+the tree stage read::
+
+    2.27         network latency g_pair[1].u_slice.load_stage[1]$_DFF_PN0_/CLK
+            4.05 network latency u_filter.step_y[9]$_DFF_P_/CLK
+
+The gated trees arrived up to 1.85 ns after the earliest free registers (run 20, final slow parasitics), so
+the tree stage added delay cells in front of 71 gates and hold repair added
+1,570 buffers (run 21, the same tree at 0e8c681).
+
+2 Design
+========
+
+Section 9.2 of the specification gives the new leaf level. Each gate's
+registers are split by place into groups of at most eight, no more than
+150 um across, and each group gets a copy of the gate and a leaf buffer
+at its centre. Free registers get a head and a leaf buffer a group, at most
+80 um across, so that every register is two cells below the tree. The tree
+builder then builds one tree a branch over the leaf drivers, with
+sg13g2_buf_8 tree and cluster buffers. Trunk, branches, the SRAM tree and
+its 1.0 ns advance are as before, and the SRAMs' A_BIST_CLK pins now join
+A_CLK on the SRAM tree (design review C1).
+
+The tree was tried at the tree stage on run 20's placement before it was
+built in full. These are the flow's own figures on placement parasitics
+(scripts/clock_tree_figures.tcl, slow corner).
+
+==========================================  ==========  ==============================  ==========
+Attempt                                     Spread      Cells on core_clk               Free / gated
+==========================================  ==========  ==============================  ==========
+Release 1.0 tree (run 20, after the tree)   1.750 ns    3,390 buf_16, 217 gates         37.4 / 117.8 pF
+Gate copies driving their registers         1.233 ns    5,750 pin buffers needed        49.5 / 86.1 pF
+Gate copy and leaf buffer, 80 um groups     0.565 ns    1,691 gates, 534 pin buffers    46.5 / 49.2 pF
+Leaf buffers sized, 150 um gated groups     0.356 ns    1,227 gates, 2 pin buffers      39.5 / 55.5 pF
+Two leaf buffers a gate copy                1.087 ns    651 gates                       34.7 / 62.4 pF
+==========================================  ==========  ==============================  ==========
+
+A gate copy alone could not drive its group within 0.12 ns of slew, and a
+copy driving two leaf buffers arrived too late for the spread target. The
+fourth line was kept. The flow's delay cells in front of clock gates then
+pushed the spread to 0.716 ns, since they were sized for gates at the top
+of the tree, and their margin came down from 0.6 to 0.15 ns.
+
+3 Build
+=======
+
+Runs 23 and 24, the clean runs of b914d8c, stopped at the tree stage's
+check of the constraints::
+
+    Warning: There are 4 unclocked register/latch pins.
+      g_pair[3].u_merge.g_slot[3].addr_stored[2]$_DFF_P_/CLK
+
+Two copies of clock gates had been put on one group centre, and the tree
+builder, which keys its sinks by pin position, reconnected only one of
+them. The original gate of that slot was left without a clock. The leaf
+drivers are now legalized before the tree builder runs, and the tree stage
+stops if any register or gate has lost its clock (27347c6). The same check
+stopped the stage on run 23's placement with the legalization taken out::
+
+    Error: cts_guard_probe.tcl, 114 1 registers or clock gates lost their clock: {g_pair\[3\].u_merge.g_slot\[3\].u_slot_gate.u_gate}
+
+Runs 25 and 26 are the clean runs of 27347c6. Both printed
+``SIGNOFF PASS ink_renderer: 29 passed`` and gave the same stage results
+(runs/repeatability.rst).
+
+4 After
+=======
+
+The pictures show the core_clk nets of run 20 (runs/clock_r20.png) and run
+25 (runs/clock_r25.png), drawn by runs/clock_edges.tcl and
+runs/clock_picture.py. Each line joins a driver to one of its loads, not
+the routed wire. Trunk and branches are black (in run 20 every free-running
+net driven by an sg13g2_buf_16 is black too), the free-running tree blue
+and the gated nets orange.
+
+The table compares release 1.0 with run 25. Sign-off gives the timing,
+power, IR drop, area and wire figures. The arrivals come from
+scripts/clock_tree_figures.tcl on the final database and its SPEF at each
+corner, with the SRAM clock pins left out, and the power groups from
+scripts/power_groups.py on sign-off's power table at the burst.
+
+===============================================  ================================  ================================
+Figure                                           Run 20 (603fe5b, release 1.0)     Run 25 (27347c6)
+===============================================  ================================  ================================
+sg13g2_buf_16 in the design                      3,599                             109
+Clock tree cells                                 3,572 buf_16, 75 buf_8, 194       79 buf_16, 1,313 buf_8, 1,068
+                                                 buf_4, 496 inverters              buf_4, 422 buf_2, 131 inverters
+Clock gates                                      225                               1,272 (217 and 1,047 copies,
+                                                                                   with pen_clk's 8)
+Clock tree and gates at the burst                28.63 mW (28.05 and 0.58)         21.31 mW (18.22 and 3.09)
+Total power at the burst                         68.35 mW                          60.73 mW
+Register arrival at slow (min, mean, max)        2.323, 3.420, 4.173 ns            3.090, 3.348, 3.719 ns
+Spread at slow, typical, fast                    1.850, 1.221, 0.857 ns            0.629, 0.383, 0.263 ns
+Register arrival at typical (min, mean, max)     1.483, 2.193, 2.704 ns            1.943, 2.126, 2.325 ns
+Register arrival at fast (min, mean, max)        1.030, 1.517, 1.887 ns            1.325, 1.456, 1.588 ns
+Sign-off's clock skew figure                     1.762 ns                          0.599 ns
+Clock pin slew at typical                        133.6 ps                          71.5 ps
+Port register skew (slow, typical, fast)         0.307, 0.201, 0.138 ns            0.194, 0.134, 0.092 ns
+Hold cells (sg13g2_dlygate4sd3_1)                2,536                             664
+Setup, func and mbist (slow, typical, fast)      +0.001, +2.621, +3.128 ns         +0.196, +2.734, +3.186 ns
+Setup, shift (slow, typical, fast)               +14.566, +18.590, +20.959 ns      +13.939, +18.497, +21.052 ns
+Hold, func and mbist (slow, typical, fast)       +0.227, +0.155, +0.098 ns         +0.209, +0.110, +0.043 ns
+Hold, shift (slow, typical, fast)                +0.243, +0.161, +0.098 ns         +0.209, +0.110, +0.043 ns
+IR drop at the burst, worst rail                 0.42% (5.09 mV, VDD)              0.383% (4.59 mV, VSS)
+IR drop under BIST                               0.439% (5.27 mV)                  0.382% (4.59 mV)
+Total power under BIST                           65.12 mW                          62.11 mW
+Current density, burst and BIST                  26.1% and 24.9%                   29.8% and 29.0% (VSS Metal1)
+Standard cells and their area                    77,739, 1,345,474 um2             76,261, 1,238,633 um2
+Wire length                                      4.6024 m                          4.5525 m
+===============================================  ================================  ================================
+
+5 Targets
+=========
+
+Three of the release's targets are missed and stand in tb/pending under
+own keys, each with its figure.
+
+==================================  ========  =========  ===================================================
+Target                              Bar       Run 25     Cause
+==================================  ========  =========  ===================================================
+Clock tree and gates at the burst   14 mW     21.31 mW   the free-running tree to 1,677 leaf drivers, and
+                                                         the gate copies' clock pins, which switch every
+                                                         cycle (review C2 estimated 13.4 to 14.2 mW for
+                                                         that part alone)
+Total power at the burst            55 mW     60.73 mW   the clock network above its own bar, with flops
+                                                         (18.04 mW) and SRAMs (10.35 mW) unchanged
+Register arrival spread at slow     0.6 ns    0.629 ns   two free leaf groups of the middle branch, at
+                                                         3.090 ns (clock_leaf_middle_76) and 3.719 ns
+                                                         (clock_leaf_middle_87); the other registers lie
+                                                         within 0.47 ns (1st to 99th percentile)
+==================================  ========  =========  ===================================================
+
+Only one complete build of the tree was made, so none of these has had the
+three attempts that a pending target asks for. Worth trying next are a
+leaf-group balance after the tree (a delay cell ahead of an early leaf
+group, or a late one moved up by a level), fewer and fuller free groups,
+and sg13g2_buf_4 in place of sg13g2_buf_8 in the tree's clusters where
+the load allows it. The clock-tree and clock-power checks print these
+items as OPEN while their rows stand.
+
+6 Variant
+=========
+
+Run 25's make signoff ended with ``own-checks: 3 of 8 failed``. Besides
+the two checks of this release's targets, bist-power failed its rule that
+the BIST run draw no more than the burst::
+
+    bist-power: FAIL total power      62.11 mW against the burst's 60.73 mW, margin -1.37 mW
+
+The new tree lowered the burst by 7.6 mW and the BIST run, whose SRAM power
+of 31.46 mW is unchanged, by 3.4 mW. IR drop (0.382%) and current density
+(29.0%) under BIST passed. Since a default must build a design whose own
+checks all pass, the leaf style went back to a flow variant in f053f3a
+(flow/overrides/clock_leaves.tcl), and the default is release 1.0's tree
+again. Run 27 built the landed default through the tree stage, and run 28
+the variant, each in a clean clone. Run 27's databases equal run 21's and
+run 28's equal run 25's at every stage to the repaired tree
+(runs/repeat_r21_r27.txt, runs/repeat_r25_r28.txt).
+
+7 Not checked
+==============
+
+The gate copies' GCLK slew is read by no check (review C4). Sign-off's
+clock slew and electrical checks read every clock pin and net, and both
+passed. The arrival spread of the own check is taken from the latest rise
+arrival of each register, and differs from sign-off's clock skew figure
+(0.599 ns), whose definition the project does not restate.

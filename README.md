@@ -8,130 +8,142 @@ that is running an ink waveform with codes from a lookup table; every other pixe
 own drive code, seven cycles after it came in. The block is one flat level in IHP SG13G2 at 116 MHz, with
 full scan, memory BIST and a JTAG TAP.
 
-![Routed layout](runs/routed_r20_small.png)
+![Routed layout](runs/routed_r21_small.png)
 
-The picture shows the routed design of run 20 (2,952 x 1,968 um): the two bank columns with a merge and scan
+The picture shows the routed design of run 21 (2,952 x 1,968 um): the two bank columns with a merge and scan
 channel in each pair, the lanes and span issue in the middle strip, the defer bank and waveform tables in the
 south band, the Metal5 and TopMetal1 grid, and the PLL keep-out at the north-east corner, which holds no cell
 and no shape.
 
 ## Status
 
-The design is **signed off** at commit 603fe5b. Run 20, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a
-clean clone of 603fe5b with an empty build folder, printed `SIGNOFF PASS ink_renderer: 29 passed; not
-applicable: frozen, rebuilt, levels, faults, record` (`runs/run20_signoff_report.txt`, `runs/signoff.csv`), and
-all six own checks passed on it (`own-checks: 0 of 6 failed`). `signoff/pending` is empty. The worst setup
-slack is +0.001 ns at the slow corner (u_bank_ctrl.lane_pending), so the layout has no setup margin left
-beyond the 0.25 ns uncertainty and 5% OCV that sign-off applies.
+The design on main is **signed off** with release 1.0's clock tree. Runs 21 and 22, `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` in two clean clones of commit 0e8c681 with empty build folders, started together,
+each printed `SIGNOFF PASS ink_renderer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
+and `own-checks: 0 of 6 failed`, and gave equal results at every stage from the netlist to the GDS
+(`runs/run21_signoff_report.txt`, `runs/repeatability.rst`). On run 21's build folder, `signoff run
+--release` with the committed `runs/signoff.csv` printed RELEASE21, and `make handoff` read back 13 of 13
+views. The worst setup slack is +0.083 ns at the slow corner, and the worst hold slack +0.081 ns at the
+fast corner.
 
-**Release 1.0** is the commit on main that carries this paragraph (tag `release-1.0`). It differs from
-603fe5b only in documents and run records (`git diff 603fe5b` touches `README.md`, `doc/` and `runs/`).
-On run 20's build folder, `signoff run signoff/ink_renderer.toml --release` (with the committed
-`runs/signoff.csv`) printed `SIGNOFF PASS ink_renderer: 30 passed; not applicable: frozen, rebuilt, levels,
-faults`, and `make handoff` built and read back 13 of 13 views (GDS, abstract LEF, Liberty and SPEF at slow,
-typical and fast, netlist, one SDC per mode, tap list). The clean `make signoff` was run on 603fe5b, not on
-the release commit itself.
+The landed commit differs from 0e8c681 in the flow only by the leaf-driver tree, which is a flow variant and
+off by default, by two more own checks (clock-tree and clock-power) and by make's THREADS default of 8. Its
+default build was run again through the tree stage in a clean clone (run 27) and gave the same databases as
+run 21 at every stage up to the repaired tree; the scripts of the later stages are those of 0e8c681. Run on
+run 21's layout, the two new checks print OPEN, since their targets stand in `tb/pending`.
 
-The commits after run 15 closed its three misses at their causes. The port register skew
-(`runs/port_skew.rst`): a port register far from the mean core_clk arrival now gets delay cells ahead of its
-clock pin, or moves up the tree, after the tree and again on routed parasitics. The setup miss behind a
-rebuffer chain and the BIST pin slews were closed by the ECO fix stage (`runs/closure.rst`, sections 5 and 6).
-Run 18 then missed one SRAM output load (`runs/electrical.rst`, section 5), which the ECO fix stage now
-buffers. Run 19 stopped in the ECO fix stage on a bug that runs 15 to 18 and run 20 did not reach: with two or
-more setup endpoints under its margin after one whose buffer chain it shortens, the stage crashed. The fix
-(commit 5b1d109, on branch `eco-fix-path-ends`) was run on run 19's database only (run 19b), and is not in
-603fe5b, since no clean run of it finished in this milestone. The stage at 603fe5b can therefore stop on
-another tree, as the known weaknesses below say.
+**Leaf-driver tree (release 1.1 candidate).** `make signoff FLOW=leaves
+OVERRIDES=flow/overrides/clock_leaves.tcl` builds the tree of `doc/specification.rst`, section 9, which puts
+a leaf driver beside every group of registers (a copy of the clock gate or a pair of buffers) under one tree
+a branch (`runs/clock_tree.rst`). Runs 25 and 26, clean runs of 27347c6 where this tree was the default,
+printed `SIGNOFF PASS ink_renderer: 29 passed`, gave equal results at every stage, passed the release bars
+(`SIGNOFF PASS ink_renderer: 30 passed`) and read back 13 of 13 hand-off views. Three own checks failed in
+them (`runs/run25_signoff_report.txt`): bist-power (the BIST run draws 62.11 mW against the burst's
+60.73 mW, while IR drop and current density under BIST pass), and the tree's own targets, clock-tree (0.629
+ns of spread at slow against 0.6) and clock-power (21.31 mW for the tree and gates against 14, 60.73 mW in
+all against 55). The tree therefore stays a variant. Run 28 built the variant through the tree stage from
+the landed commit and gave the same databases as run 25. **Release 1.1 is not cut.**
 
-Closed: the trial netlist, the second review's six cases and the first full pass (earlier milestones), and
-closure (issue 9): the ECO method (`runs/closure.rst`), antenna (`runs/antenna.rst`), electrical
-(`runs/electrical.rst`), the BIST grid case B5 (`runs/bist_grid.rst`), Metal5 over the banks
-(`runs/metal5_banks.rst`), the port register skew (`runs/port_skew.rst`) and the clean run. Of the hand-off
-milestone (issue 10), `make handoff` (13 of 13 views read back on run 20), the tap list, the integration
-notes at run 20's figures (`doc/integration.rst`), the mutant tests and the two netlist checks have landed.
-Nothing of either milestone is open. The weaknesses that were found and left are listed below.
+**Release 1.0** is commit 925cbf5 on main (this repository has no tag for it), signed off by run 20, a clean
+run of 603fe5b.
 
-The records of this milestone are `runs/closure.rst` (method and runs 13 to 20), `runs/port_skew.rst`,
-`runs/electrical.rst`, `runs/antenna.rst`, `runs/metal5_banks.rst`, `runs/bist_grid.rst`, `runs/mutants.rst`
-and `runs/netlist_checks.rst`, with the run table in `runs/README.rst`.
+Since release 1.0 the flow repeats exactly: two clean runs of one commit parted at the scan stage, because
+lists of database objects were sorted by their address handles (`runs/repeatability.rst`, fixed in
+0e8c681). The ECO fix stage no longer stops when a second setup endpoint follows a shortened buffer chain
+(8afb484). The testbench is now in the lock (`signoff lock` passes), and the open items stand in
+`tb/pending`. make's THREADS default is 8, the count at which the design is signed off, so a plain
+`make signoff` is the release recipe.
 
 **RTL freeze** is declared at commit 832b8c2, the last change to `rtl/`. From here an RTL change needs a
-reason from a report, a review or a failing test, written in its commit message. No RTL change was made in closure.
+reason from a report, a review or a failing test, written in its commit message. No RTL change was made since.
 
 Where the sign-off command leaves a check to the project, the project's own scripts stand in: the scan
 shift simulation (`scripts/scan_shift.sh`), the four-state simulation (`scripts/xcheck.sh`), the TAP and
 memory BIST simulation of the final netlist (`scripts/netlist_bist_tap.sh`), the current density check
 (`scripts/current_density.py`), the layout check (`scripts/check_layout.tcl`), the BIST grid check
-(`mk/signoff.mk`, bist-power) and the floorplan check (`scripts/check_floorplan.tcl`).
+(`mk/signoff.mk`, bist-power), the clock tree figures and spread (`scripts/clock_tree_figures.tcl`), the
+clock power groups (`scripts/power_groups.py`) and the floorplan check (`scripts/check_floorplan.tcl`).
 
 ## Targets and results
 
-The table compares the specification's targets with what has been measured. Every figure is from run 20,
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit 603fe5b with an empty build
-folder, followed by `make handoff`, unless it names another run (records in `runs/`).
+The table compares the specification's targets with what has been measured. Run 21 is the default flow on
+main, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of 0e8c681, followed by `make
+handoff`. Run 25 is the leaf-driver tree, `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
+27347c6. Run 20 is release 1.0 (603fe5b). A figure that another run or check made names it.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| core_clk setup, slow corner, func and mbist, OCV 5%, uncertainty 0.25 ns | 8.62 ns | +0.001 ns (u_bank_ctrl.lane_pending) | run 20 |
-| core_clk setup, typical and fast | 8.62 ns | +2.621 ns, +3.128 ns | run 20 |
-| shift mode setup, slow / typical / fast | 50 ns | +14.57 / +18.59 / +20.96 ns | run 20 |
-| Hold, func and mbist, slow / typical / fast | 0.05 ns uncertainty | +0.227 / +0.155 / +0.098 ns | run 20 |
-| Hold, shift, slow / typical / fast | 0.05 ns uncertainty | +0.243 / +0.161 / +0.098 ns | run 20 |
-| Clock pin slew at typical | 150 ps | 133.6 ps | run 20 |
-| Port registers' clock within 0.5 ns of the mean (with macros) | 0.5 ns | 0.307 / 0.201 / 0.138 ns at slow / typical / fast, 36 registers (run 15: 0.96 ns) | run 20 |
-| core_clk tree (plan section 8) | trunk to the middle strip, branches to the four channels and two bands | trunk of 6 repeaters to a hub, 7 branches, branch means 3.262 to 3.344 ns at slow after the tree | run 20 |
-| SRAM clock advance over the SRAMs' own registers, slow (finding B2) | about 1.0 ns | mean 1.010 ns after the tree, 0.878 ns routed | run 20 |
-| Capsule throughput, 40 x 28 box at an unaligned left edge | at most 140 cycles | 140 cycles | run 20, bench test=workload |
-| Coverage (lines, branches) | 90%, 90% | 99.3%, 96.1% | run 20 |
-| Mutants caught (all, control logic) | 85%, 70% | 28 of 30 (93.3%), 20 of 20; the two survivors are shown by unit-bench checks (`runs/mutants.rst`) | run 20 |
-| Outline | 3:2, 5.65 to 5.81 mm2 | 2,952 x 1,968 um (1.500, 5.810 mm2), core 2,891.52 x 1,905.12 um | run 20 |
-| Utilization (cells and macros over core less keep-out) | 52% | 51.5% routed (sign-off's own figure 50.7%) | run 20, check-layout |
-| Standard cells, macros | | 77,739 cells, 1,345,474 um2; 11 macros, 1,449,899 um2 | run 20 |
-| Size (logic cells, ceiling) | 31,000 planned, 62,000 ceiling | 59,346 logic cells (62,697 with ABC buffers) | run 20 |
-| Static IR drop at the fast-ink burst (68.3 mW) | 1.6% per rail | 0.42% (5.09 mV, VDD; VSS 5.03 mV) | run 20 |
-| Static IR drop under the BIST run (65.1 mW) | 1.6% per rail | 0.439% (5.27 mV) | run 20, bist-power |
-| BIST total power against the burst's (finding B5) | no more | 65.12 mW against 68.35 mW; SRAM power 31.46 mW against 10.35 mW (ratio 3.04, a figure, not judged) | run 20, bist-power |
-| DC current density, burst / BIST | 70% of the LEF limit | 26.1% (VDD Metal1) / 24.9% (VDD Metal1) | run 20, current-density and bist-power |
-| Keep-out free below TopMetal2, no TopMetal2 | no cells, no shapes | 0 cells, 0 shapes | run 20, check-layout |
-| Supply taps | 5 VDD, 5 VSS on TopMetal1, south and west | 5 + 5, three south and two west each | run 20, check-layout |
-| Scan chains (finding L5) | 0 to 6 on core_clk, 7 on pen_clk | 7 x 1,230 or 1,231 flops, 451; every chain shifts 0 and 1 through every flop | run 20, scan-shift |
-| TAP and memory BIST on the routed netlist | IDCODE, BYPASS, status, BIST pass and stuck-at fail | 90 of 90 checks | run 20, netlist-bist-tap |
-| Antenna | none | 0 nets (168 at global route, 16 after the detailed route, 2 after the ECO's first round, all repaired) | run 20 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | 0, 0, 0 (run 18: one SRAM output at 66.03 fF against 64) | run 20 |
-| Global route overflow, router violations, opens | 0 | 0, 0, 0 | run 20 |
-| Congestion (finding B4) | no overflow | 0 overflow; channel means 85.4 to 88.6% on Metal2 and Metal3 (layer adjustments included); Metal5 over the banks 53.0 to 54.8% | run 20, make congestion |
-| DRC, LVS | clean | 0 markers, LVS clean | run 20 |
-| Hand-off views read back | every view | 13 of 13 | run 20, make handoff |
-| Release bars (`signoff run --release`) | nothing open | `SIGNOFF PASS ink_renderer: 30 passed` (the record check compared with `runs/signoff.csv`) | run 20 |
+| Target | Specification | Default, run 21 (0e8c681) | Leaf variant, run 25 (27347c6) | Release 1.0, run 20 |
+|---|---|---|---|---|
+| core_clk setup, slow corner, func and mbist, OCV 5%, uncertainty 0.25 ns | 8.62 ns | +0.083 ns | +0.196 ns | +0.001 ns |
+| core_clk setup, typical and fast | 8.62 ns | +2.692, +3.187 ns | +2.734, +3.186 ns | +2.621, +3.128 ns |
+| shift mode setup, slow / typical / fast | 50 ns | +16.42 / +19.67 / +21.54 ns | +13.94 / +18.50 / +21.05 ns | +14.57 / +18.59 / +20.96 ns |
+| Hold, func and mbist, slow / typical / fast | 0.05 ns uncertainty | +0.247 / +0.145 / +0.081 ns | +0.209 / +0.110 / +0.043 ns | +0.227 / +0.155 / +0.098 ns |
+| Hold, shift, slow / typical / fast | 0.05 ns uncertainty | +0.251 / +0.145 / +0.081 ns | +0.209 / +0.110 / +0.043 ns | +0.243 / +0.161 / +0.098 ns |
+| Clock pin slew at typical | 150 ps | 119.3 ps | 71.5 ps | 133.6 ps |
+| Port registers' clock within 0.5 ns of the mean, slow / typical / fast | 0.5 ns | 0.320 / 0.226 / 0.161 ns | 0.194 / 0.134 / 0.092 ns | 0.307 / 0.201 / 0.138 ns |
+| core_clk register arrival spread at slow, SRAM pins apart (own target, clock-tree) | 0.6 ns | 1.753 ns, open | 0.629 ns, open | 1.850 ns |
+| core_clk register insertion delay, min / mean / max, slow | | 2.343 / 3.391 / 4.096 ns | 3.090 / 3.348 / 3.719 ns | 2.323 / 3.420 / 4.173 ns |
+| the same at typical | | 1.495 / 2.174 / 2.658 ns | 1.943 / 2.126 / 2.325 ns | 1.483 / 2.193 / 2.704 ns |
+| the same at fast | | 1.036 / 1.504 / 1.858 ns | 1.325 / 1.456 / 1.588 ns | 1.030 / 1.517 / 1.887 ns |
+| Clock tree and clock gates at the fast-ink burst (own target, clock-power) | 14 mW | 28.99 mW, open | 21.31 mW, open | 28.63 mW |
+| Total power at the fast-ink burst (own target, clock-power) | 55 mW | 68.74 mW, open | 60.73 mW, open | 68.35 mW |
+| sg13g2_buf_16 in the design, hold cells | | 3,625, 2,444 | 109, 664 | 3,599, 2,536 |
+| SRAM clock advance over the SRAMs' own registers, slow (finding B2) | about 1.0 ns | mean 1.002 ns after the tree | mean 0.928 ns after the tree | 1.010 ns after the tree |
+| Capsule throughput, 40 x 28 box at an unaligned left edge | at most 140 cycles | 140 cycles | 140 cycles | 140 cycles |
+| Coverage (lines, branches) | 90%, 90% | 99.3%, 96.1% | 99.3%, 96.1% | 99.3%, 96.1% |
+| Mutants caught (all, control logic) | 85%, 70% | 28 of 30 (93.3%), 20 of 20 (`runs/mutants.rst`) | the same | the same |
+| Outline | 3:2, 5.65 to 5.81 mm2 | 2,952 x 1,968 um (1.500, 5.810 mm2), core 2,891.52 x 1,905.12 um | the same | the same |
+| Utilization (cells and macros over core less keep-out) | 52% | 51.6% (sign-off's own figure 50.8%) | 49.6% (48.8%) | 51.5% (50.7%) |
+| Standard cells, macros | | 77,973 cells, 1,348,125 um2; 11 macros, 1,449,899 um2 | 76,261 cells, 1,238,633 um2 | 77,739 cells, 1,345,474 um2 |
+| Wire length | | 4.6951 m | 4.5525 m | 4.6024 m |
+| Size (logic cells, ceiling) | 31,000 planned, 62,000 ceiling | 59,346 logic cells (62,697 with ABC buffers) | the same | the same |
+| Static IR drop at the fast-ink burst | 1.6% per rail | 0.412% (4.94 mV, VDD) at 68.74 mW | 0.383% (4.59 mV, VSS; VDD 0.36%) at 60.73 mW | 0.42% (5.09 mV) at 68.35 mW |
+| Static IR drop under the BIST run (bist-power) | 1.6% per rail | 0.427% (5.12 mV) at 65.47 mW | 0.382% (4.59 mV) at 62.11 mW | 0.439% (5.27 mV) at 65.12 mW |
+| BIST total power against the burst's (finding B5, bist-power) | no more | 65.47 against 68.74 mW | 62.11 against 60.73 mW, **missed** | 65.12 against 68.35 mW |
+| DC current density, burst / BIST | 70% of the LEF limit | 32.8% / 31.5% (VSS Metal1) | 29.8% / 29.0% (VSS Metal1) | 26.1% / 24.9% |
+| Scan chains (finding L5) | 0 to 6 on core_clk, 7 on pen_clk | every chain shifts 0 and 1 through every flop | the same | the same |
+| TAP and memory BIST on the routed netlist | IDCODE, BYPASS, status, BIST pass and stuck-at fail | 90 of 90 checks | 90 of 90 | 90 of 90 |
+| Antenna, slew, capacitance, fanout | none | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| Global route overflow, router violations | 0 | 0, 0 | 0, 0 | 0, 0 |
+| DRC, LVS | clean | 0 markers, LVS clean | the same | the same |
+| Hand-off views read back | every view | 13 of 13 | 13 of 13 | 13 of 13 |
+| Release bars (`signoff run --release`) | nothing open | RELEASE21 | `SIGNOFF PASS ink_renderer: 30 passed` | `30 passed` |
+| Repeat of a clean run | identical | run 22 equal to run 21 at every stage and in 115 of 116 sign-off figures (the bench's run time differs) | run 26 equal to run 25 in the same way | not repeatable (runs 17 to 21 of the last milestone parted at the scan stage) |
 
 ## Known weaknesses
 
-- The flow is not exactly repeatable on this machine: runs 14 and 15 ran the same scripts on 8 threads and
-  came out with other clock trees (branch means) and other misses, and runs 15 and 17 to 20 needed between 7 and
-  69 branch delay cells, so a clean run's figures are not known before it has run.
+- The release's three own targets are missed by the default tree and by the leaf variant (`tb/pending`,
+  `runs/clock_tree.rst`, section 5): clock tree and gates 28.99 and 21.31 mW against 14, total power 68.74
+  and 60.73 mW against 55, register arrival spread at slow 1.753 and 0.629 ns against 0.6. The design
+  review's case C2 had estimated the variant's clock power before the build. Only one complete build of the
+  variant was made.
+- In the leaf variant the BIST run draws more than the burst (62.11 against 60.73 mW), so bist-power fails
+  its total-power rule, though IR drop and current density under BIST pass. The burst is then no longer
+  the peak case that the grid is judged at.
+- In the leaf variant two free leaf groups of the middle branch set the spread (3.090 and 3.719 ns at
+  slow); no step after the tree balances leaf groups against each other. Its hold at the fast corner is
+  +0.043 ns, with a quarter of the default tree's hold cells.
+- The default tree keeps the SRAMs' A_BIST_CLK pins on the register tree, unlike A_CLK (review case C1): the
+  macros' views time A_DOUT from A_CLK only, so sign-off reads BIST reads with A_CLK's 1.0 ns advance. The
+  leaf variant puts both pins on the SRAM tree. Sign-off's timing in mbist mode passes in both.
 - Setup repair at global route can string long chains of rebuffer cells (48 on run 15's failing path).
-  The ECO fix stage shortens such a chain on a failing endpoint (run 19: 38 in series ahead of four
-  byte-mask pins of bank 1), but the repair that makes them is unchanged.
-- Run 20 meets setup at slow by 0.001 ns (g_pair[0].u_merge.release_slot[0] to u_bank_ctrl.lane_pending).
-  The flow's own extraction read +0.001 ns too, and the ECO fix stage, which acts only on rebuffer chains,
-  left that endpoint as it was. Another tree can miss it.
-- At 603fe5b the ECO fix stage stops with a segmentation fault (sta::Path::vertex) when it shortens a
-  rebuffer chain for one setup endpoint and a second endpoint follows under its margin, since the hold query
-  frees the setup path ends that the loop still reads (run 19). Commit 5b1d109 (branch `eco-fix-path-ends`)
-  reads the setup ends out first, and ran clean on run 19's database (run 19b), but it has had no clean run
-  and is not in the signed-off commit.
-- The tree builder still puts the plain registers of a branch on a subtree that arrives up to about 1 ns
-  before its gated subtrees (core_clk spread 1.76 ns at slow in run 20). Only the port registers are held
-  to the mean, by delay cells or by moving their clock pin up the tree (`runs/port_skew.rst`).
+  The ECO fix stage shortens such a chain on a failing endpoint, but the repair that makes them is unchanged.
+- The gate copies' GCLK slew is read by no check (review case C4); each copy sits beside its leaf buffer.
+- The own spread figure takes each register's latest rise arrival and reads 0.629 ns where sign-off's clock
+  skew figure reads 0.599 ns.
 - The read-data regions hold a bank's registers beside its DOUT edge, not each register beside its own
   pin, so a DOUT net can run along the edge. The ECO fix stage buffers SRAM outputs over 58 fF on routed
-  parasitics (five in run 18b, one in run 20).
-- The ECO's repairs still judge the nets they add as wire load models (EST-0027). It adds about 400 cells,
-  most of them hold buffers, and the ECO fix stage rechecks the slew pins on routed parasitics.
+  parasitics (one in run 25).
+- The ECO's repairs still judge the nets they add as wire load models (EST-0027), and the ECO fix stage
+  rechecks the slew pins on routed parasitics.
 - A repair after the diodes at global route stopped with EST-0104 even after a new global route, so the
   diodes' load is repaired in the ECO.
-- The SPEF carries a date, so a change to the extraction script reruns the ECO even when the parasitics
-  are unchanged.
+- The SPEF carries the time of writing in its *DATE line and the GDS in its BGNLIB and BGNSTR records, so
+  two builds' files differ in those bytes, and a rerun extraction makes the next stage run again with the
+  same result. `runs/compare_builds.py` leaves those bytes out.
+- `duplicates` lists two pairs in the changes since release 1.0: the nearest-tap search in
+  `flow/clock_leaves.tcl` has the same shape as the one in `flow/clock_trunk.tcl`, and the layer colour loop
+  of `runs/clock_picture.py` that of `flow/picture.py`. Both were left, since merging them changes the flow
+  after the signed-off runs.
 - Two mutants survive sign-off's mutant run at 832b8c2 (28 of 30 caught): a defer snoop valid bit stuck
   at 1 in the scan engine and a defer reservation in the suspend cycle. Neither changes an output that the
   specification defines; sign-off does not let the top-level bench reach inside the design, so the
@@ -142,11 +154,9 @@ folder, followed by `make handoff`, unless it names another run (records in `run
   clock edge (`runs/netlist_checks.rst`).
 - The netlist TAP and BIST bench uses the unit benches' SRAM models, since Icarus crashed in the
   top-level bench's models; it checks function, not timing.
-- The hand-off timing models read port setup, hold and clock-to-output up to 0.58 ns better than flat
-  timing (they leave out uncertainty and the ports' driving cell), the Liberty models list the ten tap
-  pins as plain inputs without pg_pin, and the netlist has no supply ports (`doc/integration.rst`).
-- The SRAMs' A_BIST_CLK pins are clocked by the register tree, not the SRAM tree; one leaf reaches two
-  of them over about 2.1 mm of wire. Sign-off's timing in mbist mode passes.
+- The hand-off timing models read port setup, hold and clock-to-output better than flat timing (they leave
+  out uncertainty and the ports' driving cell), the Liberty models list the ten tap pins as plain inputs
+  without pg_pin, and the netlist has no supply ports (`doc/integration.rst`).
 - The flow times scan_en against core_clk with three periods for setup, a relaxation shown safe only by
   sign-off's shift mode, which times those paths at 50 ns.
 - The BIST power figures rest on fixed times of the bist run (105 to 225 us, BIST groups 0 to 2).
@@ -157,15 +167,15 @@ folder, followed by `make handoff`, unless it names another run (records in `run
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; top level `ink_renderer` |
-| `tb/` | self-checking top-level testbench (twelve runs) and the bench's SRAM models |
+| `tb/` | self-checking top-level testbench (twelve runs), the bench's SRAM models (both locked) and the pending list |
 | `model/` | Python reference model and the two Murphi models of the pixel-state protocol |
 | `tests/` | cases generated from the model, unit benches, scan shift, four-state and netlist TAP and BIST benches, bad inputs of the own checks |
 | `constraints/` | SDC for the modes func, shift and mbist |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks (floorplan, layout, current density, scan shift, four-state, TAP and BIST on the netlist) and the hand-off scripts |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `scripts/` | the project's own checks (floorplan, layout, current density, scan shift, four-state, TAP and BIST on the netlist, clock tree figures, clock power groups) and the hand-off scripts |
+| `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, design review and integration notes |
-| `runs/` | run table, run records and layout pictures |
+| `runs/` | run table, run records, layout and clock net pictures, and the scripts that made the comparisons and pictures |
 
 ## Tools
 
@@ -182,8 +192,8 @@ The test command, which CI runs, is:
 It runs the model's self-test, `signoff run signoff/ink_renderer.toml --only lock,design,bench,coverage,mutants`,
 the flow through detailed placement (with the chains stitched), the floorplan and scan target check, and
 `signoff run --early` on the placed database, and ends with a count of passed and failed checks. A run of
-`.ci/run` in a clean clone at commit 14b548c with an empty HOME ended `ci: 5 passed, 0 failed` on 4 threads.
-It was not run again at 603fe5b, whose changes lie in the stages after placement and in `signoff/pending`.
+`.ci/run` in a clean clone of 925cbf5 with an empty HOME and CI_THREADS=8 ended `ci: 5 passed, 0 failed`.
+CI_RUN
 Other targets:
 
 | Target | Does |
@@ -194,7 +204,7 @@ Other targets:
 | `make model` | runs the Murphi models with rumur (outside CI) |
 | `make congestion` | the global route's congestion map, one picture a layer and a channel and bank summary, in `build/flow/congestion/` |
 | `make signoff-build` | the flow from RTL to the routed database, GDS, report, views and congestion map in `build/flow/` |
-| `make signoff` | `signoff-build`, the whole sign-off run in every mode, and the own checks below (outside CI, about two hours on 8 threads); `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | `signoff-build`, the whole sign-off run in every mode, and the own checks below (outside CI, about three hours on 8 threads with a second run beside it); `SIGNOFF_FLAGS=--record` records the figures. THREADS defaults to 8, the count at which the release is signed off and at which runs repeat |
 | `make handoff` | the hand-off views of the final layout in `build/flow/handoff/`, each read back by the tool that consumes it (`readback.txt`) |
 | `make own-checks` | the own checks alone, on `build/flow/` and the last whole sign-off run |
 | `signoff run signoff/ink_renderer.toml` | the whole sign-off on `build/flow/` (`-D final=DIR` for another folder) |
@@ -205,9 +215,16 @@ after reset), `netlist-bist-tap` (IDCODE, BYPASS, the status registers and memor
 stuck-at cell, through the TAP of the final netlist), `current-density` (every supply wire and via from
 sign-off's current tables against 70% of the technology LEF's limit), `check-layout` (supply taps,
 utilization, the keep-out free of cells and of every shape below TopMetal2, no TopMetal2, no signal above
-Metal5) and `bist-power` (IR drop, current density and total power under the BIST run's activity on the
-final layout against the burst's limits). Each was seen to fail on a bad input (`tests/cases/own/` and
-`runs/project_checks.rst`).
+Metal5), `bist-power` (IR drop, current density and total power under the BIST run's activity on the
+final layout against the burst's limits), `clock-tree` (core_clk register arrival, min, mean and max, at
+each corner on the final parasitics, the SRAM clock pins apart, and the spread at slow against 0.6 ns) and
+`clock-power` (sign-off's power table at the burst grouped into clock tree, clock gates, flops, SRAMs,
+logic, other buffers and hold cells, with the clock tree and gates against 14 mW and the total against
+55 mW). The last two print a miss whose row stands in `tb/pending` as OPEN. Each was seen to fail on a bad
+input (`tests/cases/own/` and `runs/project_checks.rst`; the clock-tree check on run 20's layout).
+
+`make signoff FLOW=leaves OVERRIDES=flow/overrides/clock_leaves.tcl` builds the leaf-driver tree into
+`build/leaves/`. `runs/compare_builds.py BUILD_A BUILD_B` compares two build folders stage by stage.
 
 `build/` may be a link to a folder elsewhere; every stage reruns only when the content of its inputs changes.
 `FLOW=NAME` builds into `build/NAME/`, and `OVERRIDES=FILE` adds a settings file (`flow/overrides/`).
