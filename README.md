@@ -17,12 +17,14 @@ and no shape.
 
 ## Status
 
-The design on main is **signed off** with release 1.0's clock tree. Runs 21 and 22, `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` in two clean clones of commit 0e8c681 with empty build folders, started together,
+The design on main is **signed off** with release 1.0's clock tree. Runs 21 and 22, `make global-route
+THREADS=8` and then `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in the same folders, in two clean clones
+of commit 0e8c681 with empty build folders, started together,
 each printed `SIGNOFF PASS ink_renderer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
 and `own-checks: 0 of 6 failed`, and gave equal results at every stage from the netlist to the GDS
 (`runs/run21_signoff_report.txt`, `runs/repeatability.rst`). On run 21's build folder, `signoff run
---release` with the committed `runs/signoff.csv` printed RELEASE21, and `make handoff` read back 13 of 13
+--release` with the committed `runs/signoff.csv` (run 21's record) printed `SIGNOFF PASS ink_renderer: 30
+passed; not applicable: frozen, rebuilt, levels, faults`, and `make handoff` read back 13 of 13
 views. The worst setup slack is +0.083 ns at the slow corner, and the worst hold slack +0.081 ns at the
 fast corner.
 
@@ -67,8 +69,8 @@ clock power groups (`scripts/power_groups.py`) and the floorplan check (`scripts
 ## Targets and results
 
 The table compares the specification's targets with what has been measured. Run 21 is the default flow on
-main, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of 0e8c681, followed by `make
-handoff`. Run 25 is the leaf-driver tree, `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
+main, `make global-route THREADS=8` and `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of
+0e8c681, followed by `make handoff`. Run 25 is the leaf-driver tree, `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
 27347c6. Run 20 is release 1.0 (603fe5b). A figure that another run or check made names it.
 
 | Target | Specification | Default, run 21 (0e8c681) | Leaf variant, run 25 (27347c6) | Release 1.0, run 20 |
@@ -106,7 +108,7 @@ handoff`. Run 25 is the leaf-driver tree, `make signoff SIGNOFF_FLAGS=--record` 
 | Global route overflow, router violations | 0 | 0, 0 | 0, 0 | 0, 0 |
 | DRC, LVS | clean | 0 markers, LVS clean | the same | the same |
 | Hand-off views read back | every view | 13 of 13 | 13 of 13 | 13 of 13 |
-| Release bars (`signoff run --release`) | nothing open | RELEASE21 | `SIGNOFF PASS ink_renderer: 30 passed` | `30 passed` |
+| Release bars (`signoff run --release`) | nothing open | `SIGNOFF PASS ink_renderer: 30 passed` (record compared) | `SIGNOFF PASS ink_renderer: 30 passed` | `30 passed` |
 | Repeat of a clean run | identical | run 22 equal to run 21 at every stage and in 115 of 116 sign-off figures (the bench's run time differs) | run 26 equal to run 25 in the same way | not repeatable (runs 17 to 21 of the last milestone parted at the scan stage) |
 
 ## Known weaknesses
@@ -192,8 +194,8 @@ The test command, which CI runs, is:
 It runs the model's self-test, `signoff run signoff/ink_renderer.toml --only lock,design,bench,coverage,mutants`,
 the flow through detailed placement (with the chains stitched), the floorplan and scan target check, and
 `signoff run --early` on the placed database, and ends with a count of passed and failed checks. A run of
-`.ci/run` in a clean clone of 925cbf5 with an empty HOME and CI_THREADS=8 ended `ci: 5 passed, 0 failed`.
-CI_RUN
+`.ci/run` in a clean clone of 1cacd66 with an empty HOME and CI_THREADS=8 ended `ci: 5 passed, 0 failed`
+in 765 s.
 Other targets:
 
 | Target | Does |
