@@ -1052,14 +1052,13 @@ meets the targets of section 9.3, drives every core_clk register clock pin
 from a leaf driver placed at the centre of a small group of registers, so
 that every register is two cells below its branch's tree.
 
-==================  =================================  ===========  ==============================
-Registers           Group                              First cell   Leaf buffer
-==================  =================================  ===========  ==============================
-Gated               one gate's, at most 8, 150 um      copy of the  sg13g2_buf_8
-                    across                             gate
-Free, A_BIST_CLK    one branch's, at most 8, 80 um     sg13g2_buf_2 sg13g2_buf_4
-                    across
-==================  =================================  ===========  ==============================
+==================  ======================================  =================  ==============================
+Registers           Group                                   First cell         Leaf buffer
+==================  ======================================  =================  ==============================
+Gated               one gate's, at most 8, 150 um across    copy of the gate   sg13g2_buf_8 (sg13g2_buf_4 for
+                                                                               five or fewer)
+Free                one branch's, at most 8, 80 um across   sg13g2_buf_2       sg13g2_buf_4
+==================  ======================================  =================  ==============================
 
 Each clock gate's registers are split by place, and each group gets its own
 copy of the gate (sg13g2_slgcp_1, on the original's GATE and SCE nets) and a

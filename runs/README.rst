@@ -43,7 +43,8 @@ Run  Record               Commit        Stage      WNS (ns)  TNS      Hold      
 15   closure.rst          99f4b80,      sign-off   -0.199    -0.20    +0.081    0         0      1,355,571 um2
                           clean clone
 16   closure.rst          run 15 and    sign-off   +0.146    0        +0.081    0         0      1,355,564 um2
-                          ECO fix stage
+                          ECO fix
+                          stage
 16b  port_skew.rst        run 16 and    sign-off   +0.146    0        +0.081    0         n/a    n/a
                           port skew     (timing)
                           ECO cells

@@ -75,12 +75,12 @@ flow/congestion_map.tcl    a missing database; the tree database (no      ``data
                            GCell grid); a routed copy with its guides     grid``; ``holds no route guides``; exit 1
                            cleared
 flow/congestion_map.py     a missing grid file                            ``grid file ... not found``, exit 1
-scripts/power_groups.py    tests/cases/own/power_over (clock cells over   ``FAIL, clock tree and gates 15.10 mW
-(clock-power)              14 mW), power_unparsable (a row short of a     against 14.00``; ``FAIL ... 3: 5 fields, 6
+clock-power                tests/cases/own/power_over (clock cells over   ``FAIL, clock tree and gates 15.10 mW
+                           14 mW), power_unparsable (a row short of a     against 14.00``; ``FAIL ... 3: 5 fields, 6
                            field); run 20's power table                   expected``; ``FAIL ... 28.63 mW``, exit 1 each
-scripts/clock_tree         run 20's final database and slow SPEF          ``clock-tree: FAIL, slow register arrival
-_figures.tcl (clock-tree)  (release 1.0's tree)                           spread 1.850 ns against 0.600 ns``, exit 1
-flow/cts.tcl clock check   run 23's placement through the tree stage      ``1 registers or clock gates lost their
+clock-tree                 run 20's final database and slow SPEF          ``clock-tree: FAIL, slow register arrival
+                           (release 1.0's tree)                           spread 1.850 ns against 0.600 ns``, exit 1
+flow/cts.tcl               run 23's placement through the tree stage      ``1 registers or clock gates lost their
                            with the legalization ahead of the tree        clock``, the stage stops (runs/clock_tree.rst)
                            builder taken out
 =========================  =============================================  =============================================

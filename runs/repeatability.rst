@@ -2,9 +2,9 @@
 .. repeatability.rst : why two runs of one commit parted, runs 21 to 24
 .. ============================================================================
 
-=============================
+==============================
 Flow: repeatable stage results
-=============================
+==============================
 
 1 Before
 ========
@@ -53,7 +53,7 @@ Lists of database and timing objects are now sorted by name
 No command had to run on fewer threads, so the fix costs no time. Every
 stage runs at the thread count given to make, which now defaults to 8.
 
-SPEF files carry the time of writing in their *DATE line, so two
+SPEF files carry the time of writing in their ``*DATE`` line, so two
 extractions of one database differ in that line alone. The flow's stage
 checksums read the SPEF whole, so a repeated extraction makes the next
 stage run again, with the same result. The comparison below leaves the
