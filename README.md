@@ -46,6 +46,22 @@ ns of spread at slow against 0.6) and clock-power (21.31 mW for the tree and gat
 all against 55). The tree therefore stays a variant. Run 28 built the variant through the tree stage from
 the landed commit and gave the same databases as run 25. **Release 1.1 is not cut.**
 
+Closed since release 1.0, all with figures from runs 21 and 22 (0e8c681) unless stated:
+- the lock, which now includes the testbench;
+- the ECO fix stage's crash (8afb484);
+- repeatable runs (0e8c681);
+- THREADS at 8 by default;
+- the review of the tree plan (`doc/design_review.rst`, section 3).
+
+Open:
+- the three tree targets in `tb/pending`. On main's default tree (run 21) they read 28.99 mW, 68.74 mW and 1.753 ns. On the leaf variant (run 25, 27347c6) they read 21.31 mW, 60.73 mW and 0.629 ns;
+- the leaf variant's bist-power miss (BIST 62.11 mW against the burst's 60.73 mW, run 25);
+- release 1.1, which is not cut.
+
+The layout pictures are `runs/routed_r21_small.png` (main) and `runs/routed_r25_small.png` (leaf variant). The
+clock net pictures are `runs/clock_r20.png` and `runs/clock_r25.png`. The report excerpts are
+`runs/run21_signoff_report.txt` and `runs/run25_signoff_report.txt`.
+
 **Release 1.0** is commit 925cbf5 on main (this repository has no tag for it), signed off by run 20, a clean
 run of 603fe5b.
 
