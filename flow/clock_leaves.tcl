@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_leaves.tcl : clock gates beside their registers, and leaf drivers
+# clock_leaves.tcl : subtrees and leaf drivers below the branch taps
 # ============================================================================
 
 # The leaf level of the core_clk tree. Every register clock pin is driven
@@ -214,4 +214,218 @@ proc build_clock_leaves {branches} {
   puts "clock leaves: $gated gated pins under [llength $gates] gates and $copies copies,\
     $free free pins under $buffers pairs of head and leaf buffers"
   return $leaf_nets
+}
+
+# ============================================================================
+# Gated subtrees
+# ============================================================================
+
+# The default style. A gate drives its registers through a subtree that
+# switches only in the cycles it passes: a driver beside the gate and a
+# leaf buffer for each group of at most eight registers. The gate and its
+# driver sit at the centre of their registers. The leaf style above keeps
+# a copy of the gate beside every group, and the copies' clock pins and
+# the tree over them switch every cycle (21.3 mW in run 25).
+
+# Splits items {key x y ...} into chunks whose leaf groups (at most size
+# items and diameter across) number at most fanout, and whose span stays
+# within reach (dbu). Returns a list of chunks, each a list of leaf groups.
+proc leaf_chunks {items size diameter fanout reach} {
+  set groups [split_by_place $items $size $diameter]
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  if {[llength $groups] <= $fanout && $span <= $reach} {
+    return [list $groups]
+  }
+  set halves [split_by_place $items [expr {([llength $items] + 1) / 2}] [expr {2 * $span + 1}]]
+  set chunks {}
+  foreach half $halves {
+    lappend chunks {*}[leaf_chunks $half $size $diameter $fanout $reach]
+  }
+  return $chunks
+}
+
+# The buffer for a load: the input pins that it drives, in fF, and the
+# wire to their places, estimated from their span
+proc load_master {pin_cap places} {
+  global clock_subtree_buffers clock_wire_cap
+  set xs [lmap place $places {lindex $place 0}]
+  set ys [lmap place $places {lindex $place 1}]
+  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                                       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  set load [expr {$pin_cap + $clock_wire_cap * $span}]
+  foreach entry $clock_subtree_buffers {
+    lassign $entry master limit
+    if {$load <= $limit} {
+      return $entry
+    }
+  }
+  return [lindex $clock_subtree_buffers end]
+}
+
+# One subtree a chunk: a driver at the chunk's centre, beside its gate or
+# head, and a leaf buffer a group, each sized by its load. Returns the
+# subtree's nets.
+proc build_subtree {net_in name groups} {
+  global clock_register_pin_cap
+  set leaves {}
+  set centres {}
+  set pin_cap 0.0
+  foreach group $groups {
+    set entry [load_master [expr {[llength $group] * $clock_register_pin_cap}] \
+                 [lmap item $group {lrange $item 1 2}]]
+    lappend leaves [lindex $entry 0]
+    lappend centres [group_centre $group]
+    set pin_cap [expr {$pin_cap + [lindex $entry 2]}]
+  }
+  lassign [group_centre [concat {*}$groups]] x y
+  set driver [place_leaf_buffer [lindex [load_master $pin_cap $centres] 0] ${name}_driver $net_in $x $y]
+  set nets [list [$driver getName]]
+  set index 0
+  foreach group $groups master $leaves centre $centres {
+    set leaf [place_leaf_buffer $master ${name}_leaf$index $driver {*}$centre]
+    move_pins $group $leaf
+    lappend nets [$leaf getName]
+    incr index
+  }
+  return $nets
+}
+
+# Builds the gated subtrees and the free registers' subtrees under the
+# branches. Returns the nets that the tree builder must leave alone.
+proc build_clock_subtrees {branches} {
+  global clock_gate_master clock_leaf_buffer clock_leaf_head_buffer clock_leaf_size clock_leaf_diameter
+  global clock_gate_leaf_buffer clock_gate_leaf_diameter clock_gate_small_buffer clock_subtree_reach
+  set block [ord::get_db_block]
+  set taps [clock_taps]
+  set reach [ord::microns_to_dbu $clock_subtree_reach]
+  set gate_diameter [ord::microns_to_dbu $clock_gate_leaf_diameter]
+  set diameter [ord::microns_to_dbu $clock_leaf_diameter]
+  set fanout 8
+  set leaf_nets {}
+  set copies 0
+  set chunks_built 0
+  set ::clock_subtree_roots {}
+
+  # Clock gates: the first chunk keeps the gate, every other one a copy
+  set gates {}
+  dict for {name net} $branches {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $clock_gate_master} {
+        lappend gates [$iterm getInst]
+      }
+    }
+  }
+  foreach gate [sort_db_objects $gates] {
+    set gclk [[$gate findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} continue
+    set sinks [load_items $gclk]
+    set inputs {}
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    set index 0
+    foreach chunk [leaf_chunks $sinks $clock_leaf_size $gate_diameter $fanout $reach] {
+      lassign [group_centre [concat {*}$chunk]] x y
+      if {$index == 0} {
+        set cell $gate
+        set net $gclk
+        foreach item [load_items $gclk] {
+          [lindex $item 3] disconnect
+        }
+      } else {
+        set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_leaf$index"]
+        set net [odb::dbNet_create $block "[$gclk getName]_gate$index"]
+        foreach {pin input} $inputs {
+          [$cell findITerm $pin] connect $input
+        }
+        [$cell findITerm GCLK] connect $net
+        incr copies
+      }
+      $net setSigType CLOCK
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      set clock [$cell findITerm CLK]
+      $clock disconnect
+      $clock connect [dict get $branches [nearest_tap $taps $x $y]]
+      lappend ::clock_subtree_roots [$cell getName]
+      lappend leaf_nets [$net getName] {*}[build_subtree $net [$net getName]_tree $chunk]
+      incr index
+      incr chunks_built
+    }
+  }
+
+  # Free registers: a head in place of the gate
+  set heads 0
+  dict for {name net} $branches {
+    set sinks {}
+    foreach item [load_items $net] {
+      if {[[[[lindex $item 3] getInst] getMaster] getName] ne $clock_gate_master} {
+        lappend sinks $item
+      }
+    }
+    if {![llength $sinks]} continue
+    set index 0
+    foreach chunk [leaf_chunks $sinks $clock_leaf_size $diameter $fanout $reach] {
+      lassign [group_centre [concat {*}$chunk]] x y
+      set head [place_leaf_buffer $clock_leaf_head_buffer clock_free_head_${name}_$index $net $x $y]
+      lappend ::clock_subtree_roots clock_free_head_${name}_${index}_cell
+      lappend leaf_nets [$head getName] {*}[build_subtree $head clock_free_${name}_$index $chunk]
+      incr index
+      incr heads
+    }
+  }
+  puts "clock subtrees: [llength $gates] gates and $copies copies, $heads free heads, $chunks_built gated chunks"
+  return $leaf_nets
+}
+
+# Delay cells in front of the subtrees whose registers arrive early: a
+# subtree whose mean lies more than the tolerance before the mean of all
+# subtrees' registers takes as many cells as cover its lag, rounded as
+# balance_branches rounds. Returns the number of cells.
+proc balance_subtrees {roots} {
+  global clock_delay_cell clock_delay_cell_delay clock_subtree_tolerance
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set means [dict create]
+  set total 0.0
+  set count 0
+  foreach root $roots {
+    set inst [$block findInst $root]
+    set output [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]
+    set sum 0.0
+    set pins 0
+    foreach pin [clock_sinks [[$inst findITerm $output] getNet]] {
+      set time [arrival [get_pins $pin]]
+      if {$time eq ""} continue
+      set sum [expr {$sum + $time}]
+      incr pins
+    }
+    if {!$pins} continue
+    dict set means $root [expr {1e9 * $sum / $pins}]
+    set total [expr {$total + 1e9 * $sum}]
+    incr count $pins
+  }
+  set mean [expr {$total / $count}]
+  set cells 0
+  dict for {root root_mean} $means {
+    set lag [expr {$mean - $root_mean}]
+    if {$lag <= $clock_subtree_tolerance} continue
+    set inst [$block findInst $root]
+    set input [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < int($lag / $clock_delay_cell_delay + 0.3)} {incr index} {
+      set net [place_clock_buffer $clock_delay_cell clock_subtree_delay_${cells} [$input getNet] $x $y]
+      $input disconnect
+      $input connect $net
+      incr cells
+    }
+  }
+  puts [format "subtree balance: mean %.3f ns over %d registers, %d delay cells" $mean $count $cells]
+  return $cells
 }

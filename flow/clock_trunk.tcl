@@ -230,9 +230,11 @@ proc branch_arrivals {branch_sinks} {
 # branch's mean lies within the tolerance of the latest one. A branch takes
 # as many cells as cover its lag, rounded down unless 0.7 of a cell is
 # missing: one cell at a time, the branches overtook each other by a cell's
-# delay (0.12 ns against the 0.08 ns tolerance) and ran out of steps.
+# delay (0.12 ns against the 0.08 ns tolerance) and ran out of steps. With
+# clock_balance_fixed_target the latest branch of the first step stays the
+# target.
 proc balance_branches {branches} {
-  global clock_delay_cell clock_delay_steps clock_advance_tolerance clock_delay_cell_delay
+  global clock_delay_cell clock_delay_steps clock_advance_tolerance clock_delay_cell_delay clock_balance_fixed_target
   set block [ord::get_db_block]
   set branch_sinks [dict create]
   dict for {name net} $branches {
@@ -242,7 +244,9 @@ proc balance_branches {branches} {
   for {set step 0} {$step < $clock_delay_steps} {incr step} {
     estimate_parasitics -placement
     set means [branch_arrivals $branch_sinks]
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    if {!$clock_balance_fixed_target || $step == 0} {
+      set latest [tcl::mathfunc::max {*}[dict values $means]]
+    }
     puts "branch step $step: [join [lmap {name mean} $means {format "%s %.3f" $name $mean}] {, }]"
     set added 0
     dict for {name mean} $means {

@@ -63,6 +63,11 @@ if {$clock_tree_style eq "leaves"} {
   set leaf_nets [build_clock_leaves $branches]
   detailed_placement
   check_placement -verbose
+} elseif {$clock_tree_style eq "subtrees"} {
+  source [file join [file dirname [info script]] clock_leaves.tcl]
+  set leaf_nets [build_clock_subtrees $branches]
+  detailed_placement
+  check_placement -verbose
 } elseif {$clock_tree_style ne "gate_trees"} {
   error "unknown clock_tree_style $clock_tree_style"
 }
@@ -120,6 +125,10 @@ if {[llength $unclocked]} {
 # early ones
 set_propagated_clock [all_clocks]
 set means [balance_branches $branches]
+if {$clock_tree_style eq "subtrees"} {
+  balance_subtrees $::clock_subtree_roots
+  set means [branch_arrivals [dict map {name net} $branches {clock_sinks $net}]]
+}
 set stream [open $build_dir/4_1_cts_branches.rpt w]
 puts $stream [format "%-12s %8s %6s" branch "mean (ns)" pins]
 dict for {name mean} $means {

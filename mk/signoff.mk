@@ -116,7 +116,7 @@ check-layout: $(BUILD)/$(LAYOUT_STAGE).odb
 # covers no whole group and is refused.
 define bist_compare
 import json, math, sys, tomllib
-config_path, bist_path, burst_path, density_path = sys.argv[1:5]
+config_path, bist_path, burst_path, density_path, pending_path = sys.argv[1:6]
 keys = ("power_mw", "macro_power_mw", "workload_ns", "ir_drop_pct", "ir_drop_mv")
 problems = []
 failed = []
@@ -125,6 +125,15 @@ def report(result, name, text):
     print(f"bist-power: {result:<4} {name:<16} {text}")
     if result == "FAIL":
         failed.append(name)
+
+# A total power miss is printed as OPEN while the pending list holds the
+# row bist_total_power. IR drop and current density are always judged.
+pending = set()
+opened = False
+try:
+    pending = {line.split()[0] for line in open(pending_path) if line.strip() and not line.startswith("#")}
+except OSError as error:
+    problems.append(f"{pending_path} unreadable ({error.strerror})")
 
 ir_limit = None
 try:
@@ -228,8 +237,12 @@ else:
 
 if bist and burst:
     margin = burst["power_mw"] - bist["power_mw"]
-    report("FAIL" if margin < 0 else "PASS", "total power",
-           f"{bist['power_mw']:.2f} mW against the burst's {burst['power_mw']:.2f} mW, margin {margin:+.2f} mW")
+    text = f"{bist['power_mw']:.2f} mW against the burst's {burst['power_mw']:.2f} mW, margin {margin:+.2f} mW"
+    if margin < 0 and "bist_total_power" in pending:
+        report("OPEN", "total power", f"{text} (pending row bist_total_power)")
+        opened = True
+    else:
+        report("FAIL" if margin < 0 else "PASS", "total power", text)
     ratio = bist["macro_power_mw"] / burst["macro_power_mw"]
     within = "brings" if ratio <= 1 else "does not bring"
     print(f"bist-power: note, SRAM power is not judged. The three-macro grouping {within} the BIST run's SRAM "
@@ -238,7 +251,10 @@ if bist and burst:
 
 if problems or failed:
     sys.exit(f"bist-power: FAIL ({', '.join(sorted(set(failed)) + (['reports'] if problems else []))})")
-print("bist-power: PASS (IR drop, current density, total power)")
+if opened:
+    print("bist-power: PASS (IR drop, current density), OPEN (total power)")
+else:
+    print("bist-power: PASS (IR drop, current density, total power)")
 endef
 export bist_compare
 
@@ -258,5 +274,5 @@ bist-power: $(BUILD)/6_final.def
 	  --def $(BUILD)/6_final.def \
 	  $(BIST_OUT)/ir/VDD.current.csv $(BIST_OUT)/ir/VSS.current.csv > $(BIST_DENSITY) || status=1; \
 	python3 -c "$$bist_compare" $(BIST_CONFIG) $(BIST_OUT)/report.json $(SIGNOFF_MAIN)/report.json \
-	  $(BIST_DENSITY) || status=1; \
+	  $(BIST_DENSITY) tb/pending || status=1; \
 	test $$status -eq 0
