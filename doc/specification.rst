@@ -1042,45 +1042,61 @@ depth, so sg13g2_buf_4 delay cells at the heads of the early ones bring
 every branch's mean arrival within 0.08 ns of the latest. pen_clk and tck
 have small local trees from their pins.
 
-9.2 Leaf drivers
-----------------
+9.2 Gated subtrees
+------------------
 
-The flow builds two trees below the taps. The default gives every clock
-gate a tree of its own from where the placer put it, and the free registers
-one tree a branch (release 1.0). The leaf style, a flow variant until it
-meets the targets of section 9.3, drives every core_clk register clock pin
-from a leaf driver placed at the centre of a small group of registers, so
-that every register is two cells below its branch's tree.
+Below each tap, every core_clk register is three cells below its branch's
+tree: a clock gate or a head buffer, a driver and a leaf buffer. Each gate
+is placed at the centre of its registers and drives them through a subtree
+of its own, which switches only in the cycles that the gate passes. The
+free registers of a branch get the same subtrees, with a head buffer in
+place of the gate.
 
-==================  ======================================  =================  ==============================
-Registers           Group                                   First cell         Leaf buffer
-==================  ======================================  =================  ==============================
-Gated               one gate's, at most 8, 150 um across    copy of the gate   sg13g2_buf_8 (sg13g2_buf_4 for
-                                                                               five or fewer)
-Free                one branch's, at most 8, 80 um across   sg13g2_buf_2       sg13g2_buf_4
-==================  ======================================  =================  ==============================
+The subtrees are built from the following parts.
 
-Each clock gate's registers are split by place, and each group gets its own
-copy of the gate (sg13g2_slgcp_1, on the original's GATE and SCE nets) and a
-leaf buffer. The copy joins the nearest tap and drives the leaf buffer
-alone, because the kit's only clock gate reaches 0.12 ns of slew at the slow
-corner with about 17 fF, three or four registers. A gated leaf net switches
-only in the cycles that its gate passes, so gated groups may be wider and
-their buffer larger than the free ones, whose nets switch every cycle. The
-tree builder then builds one tree under each tap over the leaf drivers'
-inputs, with clusters of at most eight within 120 um driven by
-sg13g2_buf_8, and sg13g2_buf_8 tree buffers. Every net stays within the
-kit's fanout limit of 8.
+==================  ===============================================  ==============================
+Part                Rule                                             Cell
+==================  ===============================================  ==============================
+Leaf group          at most 8 registers, 150 um across (gated) or    sg13g2_buf_4, sg13g2_buf_8 or
+                    100 um (free)                                    sg13g2_buf_16 by load
+Subtree             at most 8 leaf groups within 400 um              one driver, by load
+Gated subtree head  the gate, or a copy of it on the same GATE and   sg13g2_slgcp_1
+                    SCE nets for each further subtree of the gate
+Free subtree head   one a subtree                                    sg13g2_buf_2
+==================  ===============================================  ==============================
 
-In the default tree a merge slot's 73 registers lie across 1.1 mm, and
-their gate's tree took 33 sg13g2_buf_16. Those trees drew most of the 28.6 mW of the
-clock network at the fast-ink burst (run 20), and the gated registers
-arrived up to 1.75 ns apart from the branch's free registers.
+A buffer's load is the input capacitance that it drives plus 0.21 fF for
+each micron of its net's half perimeter. sg13g2_buf_4 takes up to 55 fF
+and sg13g2_buf_8 up to 105 fF, which hold the slew near 0.1 ns at the slow
+corner before routing. A gate whose registers span more than 400 um, or
+make more than eight groups, is split by place and gets a copy for each
+further subtree, so that every net stays within the kit's fanout limit of
+8. The driver sits beside its gate or head, at the centre of the subtree.
+
+The tree builder then builds one tree under each tap over the gates' and
+heads' clock pins, with clusters of at most eight within 250 um driven by
+sg13g2_buf_8 and a buffer at least every 300 um. The branch delay cells of
+section 9.1 follow, towards the latest branch before any cell was added.
+Last, a subtree whose registers' mean arrival lies more than 0.12 ns
+before the mean of all core_clk registers gets sg13g2_buf_4 delay cells
+ahead of its gate or head, one for each 0.12 ns of its lag.
+
+Only the tree above the gates and heads, the gates' clock pins and the
+free subtrees switch every cycle. Two earlier trees are kept as flow
+variants. Release 1.0's tree (flow/overrides/gate_trees.tcl) gives every
+gate a tree of its own from where the placer put it. A merge slot's 73
+registers lie across 1.1 mm, and their gate's tree took 33 sg13g2_buf_16.
+Those trees drew most of the 28.6 mW of the clock network at the fast-ink
+burst (run 20), and the gated registers arrived up to 1.75 ns apart from
+the branch's free registers. Run 25's leaf drivers
+(flow/overrides/clock_leaves.tcl) put a copy of the gate beside every
+group of registers, so the copies' clock pins and the tree over 1,677 leaf
+drivers switched every cycle (21.3 mW).
 
 9.3 Targets
 -----------
 
-The leaf style is built to the following targets. The slew and skew
+The tree is built to the following targets. The slew and skew
 figures are at the slow corner unless stated.
 
 =====================================================  ==================
@@ -1097,10 +1113,10 @@ Port register clock skew                               0.5 ns or less
 
 The fanout limit of 8 applies to clock nets. A gate's enable (GATE) and
 test enable (SCE) nets reach every copy and are buffered like data nets.
-In the leaf style the SRAMs' A_BIST_CLK pins share the SRAM tree with
-A_CLK, because the macros' views time A_DOUT from A_CLK alone while the
-macro runs from A_BIST_CLK under BIST, so both pins must arrive together.
-The default tree leaves A_BIST_CLK on the register tree.
+The SRAMs' A_BIST_CLK pins share the SRAM tree with A_CLK, because the
+macros' views time A_DOUT from A_CLK alone while the macro runs from
+A_BIST_CLK under BIST, so both pins must arrive together. Release 1.0's
+tree leaves A_BIST_CLK on the register tree.
 
 9.4 SRAM clock
 --------------
@@ -1206,7 +1222,7 @@ Path                                           Budget                           
 register to 512x64 A_WEN, A_MEN                8.62 - 0.25 - 1.0 (advance) - 0.97                 6.40 ns
 read-data register to A_DIN, A_BM via merge    8.62 - 0.25 - 1.0 (advance) + 0.31                 7.68 ns
 register to SRAM input, hold at slow           1.38 - 1.0 (advance) + 0.05                        0.43 ns
-register to clock gate enable (GATE)           8.62 - 0.25 - 0.36 (gate ahead) - 0.20 (setup)     7.81 ns
+register to clock gate enable (GATE)           8.62 - 0.25 - 0.65 (gate ahead) - 0.20 (setup)     7.52 ns
 pix_* to input register                        8.62 - 0.25 - 3.9                                  4.47 ns
 output register to drv_*                       8.62 - 0.25 - 4.3                                  4.07 ns
 pen_* in and out                               20 - 0.25 - 8                                      11.75 ns
@@ -1216,8 +1232,8 @@ scan_in, scan_out in shift                     50 - 0.25 - 25                   
 
 The hold line is the least delay that a path to an SRAM input must have. Each
 other figure is the most that clock-to-output, logic and wire may take. A
-clock gate copy is clocked about 0.36 ns at the slow corner before its
-registers, by its own delay and its leaf buffer's, and an enable net that
-reaches ten copies across 1.1 mm takes about 0.7 ns of buffering within
-its line.
+clock gate is clocked about 0.65 ns at the slow corner before its
+registers, by its own delay, its driver's and its leaf buffer's, and an
+enable net that reaches a gate's copies across 1.1 mm takes about 0.7 ns
+of buffering within its line.
 Logic between two registers is held to about 25 sg13g2 gate levels.
