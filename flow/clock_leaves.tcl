@@ -99,6 +99,33 @@ proc place_leaf_buffer {master name net_in x y} {
   return $net
 }
 
+# A clock gate at a place, clocked from a branch: the gate itself for
+# index 0, else a copy on the same inputs. Returns the cell and its GCLK net.
+proc place_gate {gate index x y branch} {
+  set block [ord::get_db_block]
+  set gclk [[$gate findITerm GCLK] getNet]
+  if {$index == 0} {
+    set cell $gate
+    set net $gclk
+  } else {
+    set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_leaf$index"]
+    set net [odb::dbNet_create $block "[$gclk getName]_gate$index"]
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"} {
+        [$cell findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    [$cell findITerm GCLK] connect $net
+  }
+  $net setSigType CLOCK
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set clock [$cell findITerm CLK]
+  $clock disconnect
+  $clock connect $branch
+  list $cell $net
+}
+
 proc move_pins {group net} {
   foreach item $group {
     set iterm [lindex $item 3]
@@ -143,35 +170,15 @@ proc build_clock_leaves {branches} {
       }
     }
     incr gated [llength $sinks]
-    set inputs {}
-    foreach iterm [$gate getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
-      }
-    }
     set index 0
     set leaves 0
     foreach group [split_by_place $sinks [expr {$size * $clock_gate_leaf_fanout}] \
                      [expr {$gate_diameter * $clock_gate_leaf_fanout}]] {
       lassign [group_centre $group] x y
-      if {$index == 0} {
-        set cell $gate
-        set net $gclk
-      } else {
-        set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_leaf$index"]
-        set net [odb::dbNet_create $block "[$gclk getName]_gate$index"]
-        foreach {pin input} $inputs {
-          [$cell findITerm $pin] connect $input
-        }
-        [$cell findITerm GCLK] connect $net
+      lassign [place_gate $gate $index $x $y [dict get $branches [nearest_tap $taps $x $y]]] cell net
+      if {$index > 0} {
         incr copies
       }
-      $net setSigType CLOCK
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-      set clock [$cell findITerm CLK]
-      $clock disconnect
-      $clock connect [dict get $branches [nearest_tap $taps $x $y]]
       lappend leaf_nets [$net getName]
       foreach part [split_by_place $group $size $gate_diameter] {
         lassign [group_centre $part] part_x part_y
@@ -322,36 +329,17 @@ proc build_clock_subtrees {branches} {
     set gclk [[$gate findITerm GCLK] getNet]
     if {$gclk eq "NULL"} continue
     set sinks [load_items $gclk]
-    set inputs {}
-    foreach iterm [$gate getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
-      }
-    }
     set index 0
     foreach chunk [leaf_chunks $sinks $clock_leaf_size $gate_diameter $fanout $reach] {
       lassign [group_centre [concat {*}$chunk]] x y
       if {$index == 0} {
-        set cell $gate
-        set net $gclk
         foreach item [load_items $gclk] {
           [lindex $item 3] disconnect
         }
       } else {
-        set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_leaf$index"]
-        set net [odb::dbNet_create $block "[$gclk getName]_gate$index"]
-        foreach {pin input} $inputs {
-          [$cell findITerm $pin] connect $input
-        }
-        [$cell findITerm GCLK] connect $net
         incr copies
       }
-      $net setSigType CLOCK
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-      set clock [$cell findITerm CLK]
-      $clock disconnect
-      $clock connect [dict get $branches [nearest_tap $taps $x $y]]
+      lassign [place_gate $gate $index $x $y [dict get $branches [nearest_tap $taps $x $y]]] cell net
       lappend ::clock_subtree_roots [$cell getName]
       lappend leaf_nets [$net getName] {*}[build_subtree $net [$net getName]_tree $chunk]
       incr index
