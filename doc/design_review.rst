@@ -212,3 +212,57 @@ and latest leaves (0.145 ns of margin), scan shift (every copy's SCE is on
 scan_en) and the slew of gated leaves (0.083 to 0.097 ns at slow). The
 review did not check how the equivalence check treats gate copies, reset
 recovery or test_mode.
+
+4 Gated subtree review
+======================
+
+The gated subtrees of section 9.2 were reviewed after the tree-stage
+trials of runs/clock_tree.rst, section 8, and before runs 29 and 30 were
+built, by a reviewer who had no part in them and had only the requirements
+and the specification. The review worked the cases by hand from the kit's
+Liberty tables, with the plan's wire rule and no wire resistance, and ran
+no tool. Four faults were reported.
+
+===  ============================================  ========  ============================================  ========================
+ID   Failing case                                  Severity  Fix, or reason for none                       Covered by
+===  ============================================  ========  ============================================  ========================
+D1   Section 7.2 gave the BIST run's SRAM power    high      The ratios in section 7.2 were stale and are  bist-power (runs 29,
+     as 3.04 times the burst's and all eleven                corrected. The engine enables only the group  30), tb/pending row
+     macros at 85 mW, which reads as every group             under test (A_BIST_EN by group), and the      bist_total_power
+     enabled at once (80.8 mW). No tree could                BIST run draws 31.46 mW of SRAM power
+     then bring BIST within the burst.                       against the burst's 10.35 mW (run 25). The
+                                                             rule's miss itself stands, because a cheap
+                                                             burst no longer covers that difference. IR
+                                                             drop and current density under BIST are
+                                                             judged at BIST's own power.
+
+D2   With most gates open at the burst, the        medium    No change. The estimate assumed gate duties   clock-power (runs 29,
+     subtrees' drivers and leaves bring the clock            of 0.5 to 0.7. The bench's own activity at    30)
+     network to 24 to 30 mW against the 14 mW                the burst gave run 25's gated leaf buffers
+     target.                                                 about a fifth of the power of free-running
+                                                             ones, and the tree-stage estimate from that
+                                                             activity was 13.5 mW.
+
+D3   A gate driving an sg13g2_buf_16 driver        medium    The 0.12 ns build target is for register      clock-tree (pins over
+     reaches 0.131 to 0.156 ns of GCLK slew at               clock pins, which the tree stage repairs and  0.12 ns), signoff clocks
+     slow, and a tree cluster of eight gate pins             clock-tree counts. Section 9.3 now says so.   (typical)
+     over 250 um puts 142 fF on an sg13g2_buf_8              Sign-off's clock slew check reads every
+     (0.128 ns), over the 0.12 ns build target.              clock pin at typical against 150 ps, where
+                                                             the review's worst case is 0.105 ns. The
+                                                             internal nodes' slow slew is measured in
+                                                             runs/clock_tree.rst, section 8.
+
+D4   The drv_* budget of section 11 leaves out     medium    No change to the budget. The port delays are  signoff slack (func),
+     the clock latency (about 2.9 ns at slow), so            set from the clock's mean register arrival,   signoff clocks (port
+     the output path has 1.14 ns, not 4.07. The              so the latency cancels but for the port       register skew)
+     west strip has no branch of its own.                    register's skew from that mean (0.5 ns
+                                                             target). Section 11 now says so. The west
+                                                             strip's registers join the nearest channel
+                                                             tap, as in finding C5.
+===  ============================================  ========  ============================================  ========================
+
+The cases that held were gated against free registers of one branch (0.105
+ns apart at slow over a subtree), the SRAM advance and its hold (0.34 ns
+needed at slow against 0.4 ns), hold at fast across subtrees, scan shift
+(every gate's SCE on scan_en), the leaf group and driver slews, the port
+register skew and the clock gate enable budget (7.46 ns against 7.52 ns).

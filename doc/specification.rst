@@ -918,14 +918,17 @@ clock advance. The engine keeps the first failure (lowest macro index in the fir
 failing cycle) and the address of that read, and completes the run.
 
 The grouping limits BIST current. Run on all eleven macros at once, March C-
-draws about 85 mW of SRAM power, 3.2 times the fast-ink burst's. A group
-makes at most three 512x64 accesses a cycle. The burst makes up to 4.4 (four
-overlay and phase accesses and a defer write for each of 0.8 grants a cycle,
-and about 0.4 scan accesses) and two table lookups. The grouping does not
-bring the BIST run's SRAM power within the burst's (3.04 times, run 15),
-so the BIST run on the final layout is held to the burst's limits instead:
-static IR drop at most 1.6% at its own power, DC current density at most
-70% of the LEF limit, and total power no more than the burst's.
+would draw about 85 mW of SRAM power by the macros' Liberty energies. Only
+the macros of the group under test are enabled, and a group makes at most
+three 512x64 accesses a cycle. The burst makes up to 4.4 (four overlay and
+phase accesses and a defer write for each of 0.8 grants a cycle, and about
+0.4 scan accesses) and two table lookups. Over the bench's runs the BIST
+run draws 31.46 mW of SRAM power and the burst 10.35 mW (3.04 times, run
+25), so the BIST run on the final layout is held to the burst's limits
+instead: static IR drop at most 1.6% at its own power, DC current density
+at most 70% of the LEF limit, and total power no more than the burst's.
+The last of these is unmet since the gated subtrees made the burst's clock
+network cheaper, and stands in tb/pending (bist_total_power).
 
 A start is accepted only while bist_allowed holds (window disabled, ink
 pipeline idle, no window clear and no table write in progress) and no run is
@@ -1104,7 +1107,7 @@ Quantity                                               Target
 =====================================================  ==================
 core_clk register clock arrival spread (SRAMs apart)   0.6 ns or less
 Clock pin slew at the typical corner                   under 150 ps
-Clock pin slew as built                                0.12 ns
+Register clock pin slew as built                       0.12 ns
 Clock tree and clock gates at the fast-ink burst       14 mW or less
 Total power at the fast-ink burst                      55 mW or less
 Mean SRAM clock advance                                1.0 +/- 0.08 ns
@@ -1231,7 +1234,10 @@ scan_in, scan_out in shift                     50 - 0.25 - 25                   
 =============================================  =================================================  ========
 
 The hold line is the least delay that a path to an SRAM input must have. Each
-other figure is the most that clock-to-output, logic and wire may take. A
+other figure is the most that clock-to-output, logic and wire may take. The
+port delays are taken from the clock at its mean register arrival, so a port
+register's clock latency counts only by its distance from that mean, which
+section 9.3 holds within 0.5 ns. A
 clock gate is clocked about 0.65 ns at the slow corner before its
 registers, by its own delay, its driver's and its leaf buffer's, and an
 enable net that reaches a gate's copies across 1.1 mm takes about 0.7 ns
