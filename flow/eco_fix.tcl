@@ -173,6 +173,41 @@ foreach pin $sram_outputs {
 }
 puts "eco fix: $heavy SRAM outputs buffered"
 
+# ============================================================================
+# Drivers over their capacitance
+# ============================================================================
+
+# A driver whose routed load exceeds its Liberty limit takes the next
+# larger size of its cell. Run 29 left one: fanout32745, an sg13g2_buf_1
+# on the enable net of a gate and its seven copies across 847 um, at
+# 305.7 fF against 300 at slow.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set resized 0
+foreach line [split $violators \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set inst [[sta::sta_to_db_pin [sta::find_pin $name]] getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_)([0-9]+)$} $master -> family size]} {
+    error "eco fix: $name over its capacitance, and $master has no larger size"
+  }
+  set larger ""
+  foreach candidate {2 4 8 16} {
+    if {$candidate > $size && [[ord::get_db] findMaster $family$candidate] ne "NULL"} {
+      set larger $family$candidate
+      break
+    }
+  }
+  if {$larger eq ""} {
+    error "eco fix: $name over its capacitance, and $master has no larger size"
+  }
+  replace_cell [get_cells [$inst getName]] $larger
+  puts "eco fix: $name over its capacitance, [$inst getName] from $master to $larger"
+  incr resized
+}
+puts "eco fix: $resized drivers resized for their capacitance"
+
 report_corner_figures $build_dir/5_5_eco_fix_after.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/5_5_eco_fix_after_electrical.rpt
 
