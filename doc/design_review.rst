@@ -241,16 +241,19 @@ D2   With most gates open at the burst, the        medium    No change. The esti
      network to 24 to 30 mW against the 14 mW                the burst gave run 25's gated leaf buffers
      target.                                                 about a fifth of the power of free-running
                                                              ones, and the tree-stage estimate from that
-                                                             activity was 13.5 mW.
+                                                             activity was 13.5 mW. Run 29 measured 13.57
+                                                             mW.
 
 D3   A gate driving an sg13g2_buf_16 driver        medium    The 0.12 ns build target is for register      clock-tree (pins over
      reaches 0.131 to 0.156 ns of GCLK slew at               clock pins, which the tree stage repairs and  0.12 ns), signoff clocks
-     slow, and a tree cluster of eight gate pins             clock-tree counts. Section 9.3 now says so.   (typical)
-     over 250 um puts 142 fF on an sg13g2_buf_8              Sign-off's clock slew check reads every
-     (0.128 ns), over the 0.12 ns build target.              clock pin at typical against 150 ps, where
-                                                             the review's worst case is 0.105 ns. The
-                                                             internal nodes' slow slew is measured in
-                                                             runs/clock_tree.rst, section 8.
+     slow, and a tree cluster of eight gate pins             clock-tree counts, and section 9.3 now says   (typical)
+     over 250 um puts 142 fF on an sg13g2_buf_8              so. Sign-off's clock slew check reads every
+     (0.128 ns), over the 0.12 ns build target.              clock pin at typical against 150 ps (77.6 ps
+                                                             in run 29). The cluster case holds: the tree
+                                                             stage gave 16 gate clock pins at 0.147 to
+                                                             0.190 ns a pin buffer each, which made their
+                                                             subtrees late (runs/clock_tree.rst, section
+                                                             8.2).
 
 D4   The drv_* budget of section 11 leaves out     medium    No change to the budget. The port delays are  signoff slack (func),
      the clock latency (about 2.9 ns at slow), so            set from the clock's mean register arrival,   signoff clocks (port

@@ -927,8 +927,9 @@ run draws 31.46 mW of SRAM power and the burst 10.35 mW (3.04 times, run
 25), so the BIST run on the final layout is held to the burst's limits
 instead: static IR drop at most 1.6% at its own power, DC current density
 at most 70% of the LEF limit, and total power no more than the burst's.
-The last of these is unmet since the gated subtrees made the burst's clock
-network cheaper, and stands in tb/pending (bist_total_power).
+The last of these is unmet by both new trees, whose cheaper clock network
+lowers the burst more than the BIST run (55.42 against 53.52 mW with the
+gated subtrees, run 29), and stands in tb/pending (bist_total_power).
 
 A start is accepted only while bist_allowed holds (window disabled, ink
 pipeline idle, no window clear and no table write in progress) and no run is
@@ -1048,12 +1049,15 @@ have small local trees from their pins.
 9.2 Gated subtrees
 ------------------
 
-Below each tap, every core_clk register is three cells below its branch's
-tree: a clock gate or a head buffer, a driver and a leaf buffer. Each gate
-is placed at the centre of its registers and drives them through a subtree
-of its own, which switches only in the cycles that the gate passes. The
-free registers of a branch get the same subtrees, with a head buffer in
-place of the gate.
+The gated subtrees are release 1.1's tree, a flow variant
+(flow/overrides/subtrees.tcl) until a clean build of it signs off. The
+default flow builds release 1.0's tree, described at the end of this
+section. Below each tap, every core_clk register is three cells below its
+branch's tree: a clock gate or a head buffer, a driver and a leaf buffer.
+Each gate is placed at the centre of its registers and drives them through
+a subtree of its own, which switches only in the cycles that the gate
+passes. The free registers of a branch get the same subtrees, with a head
+buffer in place of the gate.
 
 The subtrees are built from the following parts.
 
@@ -1085,14 +1089,13 @@ before the mean of all core_clk registers gets sg13g2_buf_4 delay cells
 ahead of its gate or head, one for each 0.12 ns of its lag.
 
 Only the tree above the gates and heads, the gates' clock pins and the
-free subtrees switch every cycle. Two earlier trees are kept as flow
-variants. Release 1.0's tree (flow/overrides/gate_trees.tcl) gives every
-gate a tree of its own from where the placer put it. A merge slot's 73
+free subtrees switch every cycle. Release 1.0's tree, the default, gives
+every gate a tree of its own from where the placer put it. A merge slot's 73
 registers lie across 1.1 mm, and their gate's tree took 33 sg13g2_buf_16.
 Those trees drew most of the 28.6 mW of the clock network at the fast-ink
 burst (run 20), and the gated registers arrived up to 1.75 ns apart from
-the branch's free registers. Run 25's leaf drivers
-(flow/overrides/clock_leaves.tcl) put a copy of the gate beside every
+the branch's free registers. Run 25's leaf drivers, a further variant
+(flow/overrides/clock_leaves.tcl), put a copy of the gate beside every
 group of registers, so the copies' clock pins and the tree over 1,677 leaf
 drivers switched every cycle (21.3 mW).
 
@@ -1116,10 +1119,10 @@ Port register clock skew                               0.5 ns or less
 
 The fanout limit of 8 applies to clock nets. A gate's enable (GATE) and
 test enable (SCE) nets reach every copy and are buffered like data nets.
-The SRAMs' A_BIST_CLK pins share the SRAM tree with A_CLK, because the
-macros' views time A_DOUT from A_CLK alone while the macro runs from
-A_BIST_CLK under BIST, so both pins must arrive together. Release 1.0's
-tree leaves A_BIST_CLK on the register tree.
+In both variants the SRAMs' A_BIST_CLK pins share the SRAM tree with
+A_CLK, because the macros' views time A_DOUT from A_CLK alone while the
+macro runs from A_BIST_CLK under BIST, so both pins must arrive together.
+Release 1.0's tree leaves A_BIST_CLK on the register tree.
 
 9.4 SRAM clock
 --------------
@@ -1238,8 +1241,8 @@ other figure is the most that clock-to-output, logic and wire may take. The
 port delays are taken from the clock at its mean register arrival, so a port
 register's clock latency counts only by its distance from that mean, which
 section 9.3 holds within 0.5 ns. A
-clock gate is clocked about 0.65 ns at the slow corner before its
-registers, by its own delay, its driver's and its leaf buffer's, and an
-enable net that reaches a gate's copies across 1.1 mm takes about 0.7 ns
-of buffering within its line.
+clock gate of the gated subtrees is clocked about 0.65 ns at the slow
+corner before its registers, by its own delay, its driver's and its leaf
+buffer's, and an enable net that reaches a gate's copies across 1.1 mm
+takes about 0.7 ns of buffering within its line.
 Logic between two registers is held to about 25 sg13g2 gate levels.

@@ -80,17 +80,35 @@ Run  Record               Commit        Stage      WNS (ns)  TNS      Hold      
                           clean clone   repair
 28   clock_tree.rst       f053f3a,      tree       +0.046    0        +0.071    not run   n/a    n/a
                           leaf variant  repair
+29   clock_tree.rst       20c1368,      sign-off   +0.178    0        +0.058    0         0      1,202,940 um2
+                          089c494 from  (FAIL,
+                          ECO fix       LVS)
+30   repeatability.rst    20c1368,      sign-off   +0.178    0        +0.058    0         0      1,202,940 um2
+                          089c494 from  (FAIL,
+                          ECO fix       LVS)
+31   clock_tree.rst       37e4d60,      tree       +0.083    0        +0.071    not run   n/a    n/a
+                          release 1.0   repair
+                          variant
+32   clock_tree.rst       3f283f7,      tree       +0.083    0        +0.071    not run   n/a    n/a
+                          clean clone   repair
 ===  ===================  ============  =========  ========  =======  ========  ========  =====  ==============
 
 Runs 21 and 22 were started together from one commit on one machine, and so
-were runs 23 and 24 and runs 25 and 26. Runs 21, 22 and 27 have release
+were runs 23 and 24, runs 25 and 26, and runs 29 and 30. Runs 29 and 30 have
+the gated subtrees of section 9.2 of the specification. They were clean runs
+of 20c1368 and were continued in their own folders from the ECO fix stage
+with 089c494 after run 29's sign-off failed one capacitance pin; their
+sign-off then failed LVS on one short. Run 31 is release 1.0's tree as a
+flow variant and run 32 the landed default, each built through the repaired
+tree in a clean clone and equal to run 21 there. The tree-stage trials of
+runs/clock_tree.rst, section 8.2, are not numbered runs. Runs 21, 22 and 27 have release
 1.0's tree. Runs 23 to 26 and 28 have the leaf-driver tree of section 9 of
 the specification, and runs 23 and 24 stopped at the tree stage's check of
 the constraints with four registers unclocked (runs/clock_tree.rst). Runs 27
 and 28 went as far as the repaired tree only, and give the flow's own
 figures there.
 
-Runs 5, 8 to 10, 12 to 18, 20 to 22, 25 and 26 give sign-off's figures (runs 16b, 18b and 19b only
+Runs 5, 8 to 10, 12 to 18, 20 to 22, 25, 26, 29 and 30 give sign-off's figures (runs 16b, 18b and 19b only
 their clocks, slack and electrical checks) (TNS is the sum of the misses as
 sign-off prints it; hold is the worst of every mode and corner). Run 6 and
 7 give the flow's own figures after the clock tree. Run 8 is at the

@@ -191,3 +191,182 @@ clock slew and electrical checks read every clock pin and net, and both
 passed. The arrival spread of the own check is taken from the latest rise
 arrival of each register, and differs from sign-off's clock skew figure
 (0.599 ns), whose definition the project does not restate.
+
+8 Gated subtrees
+================
+
+8.1 Cause
+---------
+
+scripts/clock_power_estimate.tcl gives each cell of the clock network the
+activity that sign-off's bench gave its pin, or that of the clock above
+it, and sums OpenSTA's power by part of the tree. On run 25's final
+database and SPEF it gave 21.12 mW against sign-off's 21.31, and on its
+tree-stage database 20.54 mW. At the burst, 18.4 mW of that switched in
+every cycle, and the gated leaves only 2.1 mW:
+
+==================================================  ======  ========
+Part of run 25's tree (tree stage, burst activity)   Cells   Power
+==================================================  ======  ========
+Tree builder's buffers over the leaf drivers          466     8.08 mW
+Free heads and leaves, trunk and delay cells          980     5.02 mW
+Trunk, branch and SRAM feed repeaters (buf_16)         79     2.10 mW
+Gate copies' and gates' clock pins                  1,264     3.06 mW
+Gated leaf buffers                                  1,268     2.13 mW
+==================================================  ======  ========
+
+The gated leaves drew about a fifth of what the same buffers draw when
+free-running, so the gates pass about one cycle in five at the burst. The
+copies put a gate's clock pin, and the tree over it, beside every group
+of registers, and so moved most of the network above the gates.
+
+8.2 Trials
+----------
+
+Each trial ran the three tree stages on run 28's placement (the leaf
+variant's, equal to run 25's) at four threads. The spread is at slow on
+placement parasitics (scripts/clock_tree_figures.tcl), and the power is
+the estimate above with run 25's burst and BIST activity. Both are
+estimates: routing added 0.18 ns to run 25's spread.
+
+========================================================  ========  ==========  ========  ======  =========
+Trial                                                     Spread    Burst       BIST      Gates   Setup,
+                                                          (slow)    (est.)      (est.)            slow
+========================================================  ========  ==========  ========  ======  =========
+Run 25's leaf drivers, rebuilt                            0.453 ns  20.54 mW    17.71 mW  1,264   +0.046 ns
+A: leaf drivers, sg13g2_buf_4 clusters, 300 um between    0.730 ns  21.90 mW    19.07 mW  1,264   +0.135 ns
+buffers
+B: gated subtrees, driver by span, leaf by group size     0.383 ns  14.73 mW    11.77 mW  433     +0.102 ns
+C: B with free groups of 120 um and a fixed branch        0.516 ns  14.00 mW    11.04 mW  433     +0.084 ns
+target
+D: C with leaves and drivers sized by load, free groups   0.439 ns  13.26 mW    10.88 mW  433     +0.137 ns
+of 100 um
+D with free groups of 80 um                               0.456 ns  13.72 mW    11.34 mW  433     +0.099 ns
+E: D with delay cells ahead of early subtrees             0.410 ns  13.46 mW    11.08 mW  433     +0.138 ns
+F: E with late subtrees moved up a tree level             0.408 ns  13.45 mW    11.07 mW  433     +0.138 ns
+G: E with tree clusters of 150 um, or of six sinks        0.410 ns  13.46 mW    11.08 mW  433     +0.138 ns
+========================================================  ========  ==========  ========  ======  =========
+
+A kept the tree builder's H-tree, whose buffers at every branch point and
+every 100 um were most of its cost: its smaller cluster buffers drove long
+nets and added buffers and power. B moved each gate to the centre of its
+registers, with a driver and leaf buffers below it, so that 433 gates and
+copies and 78 heads remain under the tree builder instead of 1,677 leaf
+drivers. B's mean arrival of 3.955 ns came from the branch balance, whose
+delay cells leapfrogged over 30 steps, because each cell took a branch
+past the latest one, which then became the target. C fixed the target at
+the first step's latest branch, but its 120 um free groups overloaded
+sg13g2_buf_4 leaves (up to 0.18 ns of slew), and the tree stage gave 31
+registers a pin buffer of their own, which made them the latest. D sized
+every leaf and driver by its load. E added 42 delay cells ahead of the
+earliest subtrees. F moved 7 late subtrees up a level but not the latest
+ones, and was dropped. Those are 16 gates whose clock pins the tree stage
+found at 0.147 to 0.190 ns of slew at slow and gave a pin buffer each,
+which delays their subtrees by a stage. Their clock pins hang on the
+tree builder's last-level nets, which reach up to 412 um with eight pins
+on one sg13g2_buf_8 (clknet_4_2_0_clock_branch_channel_0, 154 by 412 um).
+G tried smaller clusters against that, but the tree builder clustered none
+of these sparse sinks, and both settings gave the same databases as E. E is the default
+of 37e4d60 and of 20c1368, which only merged the two copies of the gate
+placement (the same tree-stage databases, by checksum).
+
+8.3 Build
+---------
+
+Runs 29 and 30 were clean runs of 20c1368, `make signoff
+SIGNOFF_FLAGS=--record` at eight threads in two clones with empty build
+folders, started together. They gave the same stage results from the
+netlist to the GDS (runs/repeat_r29_r30_first.txt). Run 29's sign-off
+failed its electrical check on one pin, and both runs were stopped there::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout32745/X 305.7 fF (at most 300)
+
+fanout32745 is an sg13g2_buf_1 that the placement's repair put on the
+enable net of u_setup.u_threshold_gate, which reaches the gate and its
+seven copies across 847 by 268 um. The ECO fix stage had reported it and
+left it, since the stage mended slew and SRAM output load only. In
+089c494 the stage gives every driver over its capacitance on routed
+parasitics the next larger size of its cell::
+
+    eco fix: fanout32745/X over its capacitance, fanout32745 from sg13g2_buf_1 to sg13g2_buf_2
+
+Both runs were then continued in their own folders with 089c494, `make
+signoff SIGNOFF_FLAGS=--record` and `make handoff`, so that make ran again
+from the ECO fix stage, whose script was the only one changed. `make
+handoff` first refused the folder that the stopped runs had left, and read
+back 13 of 13 views once that folder was removed. The stages
+before it are those of the clean runs, and they are not a clean run of
+089c494 themselves. The flow repeats exactly at a fixed thread count
+(runs/repeatability.rst), so a clean run of 089c494 is expected to give
+the same results, but none was made.
+
+8.4 After
+---------
+
+runs/clock_r29.png shows run 29's core_clk nets as section 4 describes
+(the gated drivers that are sg13g2_buf_16 are drawn black with the trunk).
+The table compares release 1.0, the leaf drivers and the gated subtrees,
+with figures gathered as in section 4 (run 29 after the ECO fix stage of
+089c494).
+
+===============================================  ==========================  ==========================  ==========================
+Figure                                           Run 20 (release 1.0)        Run 25 (leaf drivers)       Run 29 (gated subtrees)
+===============================================  ==========================  ==========================  ==========================
+sg13g2_buf_16 in the design                      3,599                       109                         170
+Clock tree cells                                 3,572 buf_16, 75 buf_8,     79 buf_16, 1,313 buf_8,     98 buf_16, 367 buf_8,
+                                                 194 buf_4, 496 inverters    1,068 buf_4, 422 buf_2,     1,702 buf_4, 88 buf_2,
+                                                                             131 inverters               54 inverters
+Clock gates (with pen_clk's 8)                   225                         1,272                       441
+Clock tree and gates at the burst                28.63 mW                    21.31 mW                    13.57 mW (12.57 and 0.99)
+Total power at the burst                         68.35 mW                    60.73 mW                    53.52 mW
+Register arrival at slow (min, mean, max)        2.323, 3.420, 4.173 ns      3.090, 3.348, 3.719 ns      3.033, 3.279, 3.652 ns
+Spread at slow, typical, fast                    1.850, 1.221, 0.857 ns      0.629, 0.383, 0.263 ns      0.619, 0.448, 0.334 ns
+Register arrival at typical (min, mean, max)     1.483, 2.193, 2.704 ns      1.943, 2.126, 2.325 ns      1.911, 2.081, 2.359 ns
+Register arrival at fast (min, mean, max)        1.030, 1.517, 1.887 ns      1.325, 1.456, 1.588 ns      1.299, 1.416, 1.633 ns
+Sign-off's clock skew figure                     1.762 ns                    0.599 ns                    0.590 ns
+Clock pin slew at typical                        133.6 ps                    71.5 ps                     77.6 ps
+Port register skew (slow, typical, fast)         0.307, 0.201, 0.138 ns      0.194, 0.134, 0.092 ns      0.229, 0.154, 0.103 ns
+Hold cells (sg13g2_dlygate4sd3_1)                2,536                       664                         593
+Setup, func and mbist (slow, typical, fast)      +0.001, +2.621, +3.128 ns   +0.196, +2.734, +3.186 ns   +0.178, +2.751, +3.211 ns
+Setup, shift (slow, typical, fast)               +14.566, +18.590, +20.959   +13.939, +18.497, +21.052   +14.380, +18.677, +21.124
+                                                 ns                          ns                          ns
+Hold, every mode (slow, typical, fast)           +0.227, +0.155, +0.098 ns   +0.209, +0.110, +0.043 ns   +0.230, +0.120, +0.058 ns
+IR drop at the burst, worst rail                 0.42% (VDD)                 0.383% (VSS)                0.339% (4.07 mV, VDD)
+IR drop under BIST                               0.439%                      0.382%                      0.371% (4.45 mV)
+Total power under BIST                           65.12 mW                    62.11 mW                    55.42 mW
+Current density, burst and BIST                  26.1% and 24.9%             29.8% and 29.0%             26.7% and 26.1%
+Standard cells and their area                    77,739, 1,345,474 um2       76,261, 1,238,633 um2       74,801, 1,202,940 um2
+Wire length                                      4.6024 m                    4.5525 m                    4.4754 m
+===============================================  ==========================  ==========================  ==========================
+
+The shift figures of run 20 are in ns. Run 20's hold at typical and fast is
+that of func and mbist; its shift mode read +0.243, +0.161 and +0.098 ns.
+
+8.5 Targets and open items
+--------------------------
+
+=====================================  ========  ==========  =========================================================
+Target                                 Bar       Run 29      Cause of a miss
+=====================================  ========  ==========  =========================================================
+Clock tree and gates at the burst      14 mW     13.57 mW    met
+Total power at the burst               55 mW     53.52 mW    met
+Register arrival spread at slow        0.6 ns    0.619 ns    at the tree stage the 16 gates with pin buffers
+                                                             (section 8.2) set the latest registers, and routing
+                                                             added 0.21 ns to the trials' 0.410 ns
+BIST total power at most the burst's   53.52 mW  55.42 mW    the burst's clock network is cheaper, while BIST keeps
+                                                             31.5 mW of SRAM power against the burst's 10.35
+=====================================  ========  ==========  =========================================================
+
+The tree is not the default, because run 29's sign-off failed its LVS
+check on one short::
+
+    fail shorts: 1 shorts: g_pair[2].u_merge.read_data_phase[31] [g_pair[2].u_merge._1842_/A1 (2399.28, 606.69)] with g_pair[2].u_merge.read_data_phase[29] [g_pair[2].u_merge._1849_/A1 (2397.36, 602.91)]
+
+Run 30 failed the same way. The router's reports of the detailed route,
+the ECO and the ECO fix list no violation, and the wires of net [29] near
+these pins are the same from the detailed route on. The short itself was
+not located, and no step of the flow looks for shorts. The release 1.0
+tree is the default again (3f283f7), and the gated subtrees are the flow
+variant flow/overrides/subtrees.tcl, which gives run 29's settings
+exactly. Run 32 built the landed default through the tree stage and gave
+run 21's databases (runs/repeat_r21_r32.txt).

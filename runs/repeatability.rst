@@ -78,16 +78,25 @@ Runs 23 and 24         10 of 10 equal up to the tree        both stopped at the 
                        stage, where both stopped
 Runs 25 and 26         21 of 21 equal                       both PASS, 115 of 116 figures
                                                             equal
+Runs 29 and 30         21 of 21 equal as clean runs, and    both FAIL on the same LVS short,
+                       21 of 21 after both were continued   115 of 116 figures equal
+                       from the ECO fix stage
 =====================  ===================================  ===================================
 
 Runs 27 and 28 rebuilt the default flow and the leaf variant of f053f3a
 through the tree stage, in clean clones side by side. Their databases equal
 those of runs 21 and 25, from the netlist to the repaired tree
-(runs/repeat_r21_r27.txt, runs/repeat_r25_r28.txt). The stages after the
-tree have had no change to their scripts since 0e8c681.
+(runs/repeat_r21_r27.txt, runs/repeat_r25_r28.txt). Runs 31 and 32 did
+the same for release 1.0's tree as a flow variant (37e4d60) and for the
+landed default (3f283f7), and gave run 21's databases
+(runs/repeat_r21_r31.txt, runs/repeat_r21_r32.txt). Runs 29 and 30 are
+compared in runs/repeat_r29_r30_first.txt and runs/repeat_r29_r30.txt.
+The tree-stage databases of the gated subtrees were also the same at four
+threads (the trials of runs/clock_tree.rst, section 8.2) as at eight (runs
+29 and 30).
 
 The one sign-off figure that differs is rtl_simulation_s, the bench's run
-time (36.2 against 37.1 s, and 32.5 against 31.5 s). The runs/signoff.csv
+time (36.2 against 37.1 s, 32.5 against 31.5 s, and 33.9 against 37.1 s). The runs/signoff.csv
 that each pair's --record wrote are equal byte for byte. Each pair ran side
 by side on 15 cores, so two runs of eight threads shared the machine with
 each other and with other work, and the results still matched.

@@ -28,39 +28,47 @@ passed; not applicable: frozen, rebuilt, levels, faults`, and `make handoff` rea
 views. The worst setup slack is +0.083 ns at the slow corner, and the worst hold slack +0.081 ns at the
 fast corner.
 
-The landed commit differs from 0e8c681 in the flow only by the leaf-driver tree, which is a flow variant and
-off by default, by two more own checks (clock-tree and clock-power) and by make's THREADS default of 8. Its
-default build was run again through the tree stage in a clean clone (run 27) and gave the same databases as
-run 21 at every stage up to the repaired tree; the scripts of the later stages are those of 0e8c681. Run on
-run 21's layout, the two new checks print OPEN, since their targets stand in `tb/pending`.
+The landed commit's default flow is that of 0e8c681 with the same settings: the new tree styles are flow
+variants and off by default. Its default build was run again through the tree stage in a clean clone (run
+32) and gave the same databases as run 21 at every stage up to the repaired tree, and the landed ECO fix
+stage, whose new capacitance step found nothing to mend, gave run 21's database again when run on run 21's
+ECO database. The other stages' scripts are those of 0e8c681. make's THREADS default is 8. Run on run 21's
+layout, the clock-tree and clock-power checks print OPEN, since their targets stand in `tb/pending`, and the
+landed bist-power comparison passes (65.47 mW against the burst's 68.74).
 
-**Leaf-driver tree (release 1.1 candidate).** `make signoff FLOW=leaves
-OVERRIDES=flow/overrides/clock_leaves.tcl` builds the tree of `doc/specification.rst`, section 9, which puts
-a leaf driver beside every group of registers (a copy of the clock gate or a pair of buffers) under one tree
-a branch (`runs/clock_tree.rst`). Runs 25 and 26, clean runs of 27347c6 where this tree was the default,
-printed `SIGNOFF PASS ink_renderer: 29 passed`, gave equal results at every stage, passed the release bars
-(`SIGNOFF PASS ink_renderer: 30 passed`) and read back 13 of 13 hand-off views. Three own checks failed in
-them (`runs/run25_signoff_report.txt`): bist-power (the BIST run draws 62.11 mW against the burst's
-60.73 mW, while IR drop and current density under BIST pass), and the tree's own targets, clock-tree (0.629
-ns of spread at slow against 0.6) and clock-power (21.31 mW for the tree and gates against 14, 60.73 mW in
-all against 55). The tree therefore stays a variant. Run 28 built the variant through the tree stage from
-the landed commit and gave the same databases as run 25. **Release 1.1 is not cut.**
+**Gated subtrees (release 1.1 candidate).** `make signoff FLOW=subtrees OVERRIDES=flow/overrides/subtrees.tcl`
+builds the tree of `doc/specification.rst`, section 9.2: every clock gate at the centre of its registers with
+a driver and load-sized leaf buffers below it, free registers under a head buffer in its place, and one tree a
+branch over the gates and heads (`runs/clock_tree.rst`, section 8). Runs 29 and 30 were clean runs of
+20c1368, where this tree was the default, started together, and gave equal results at every stage from the
+netlist to the GDS. Run 29's sign-off failed its capacitance check on one pin, so the ECO fix stage now
+resizes drivers over their capacitance (089c494), and both runs were continued from that stage in their own
+folders. Run 29 then printed `SIGNOFF FAIL ink_renderer (not signed off): 28 passed; failed: lvs`, on one
+short between `g_pair[2].u_merge.read_data_phase[31]` and `[29]` that the router's own check did not report
+and that the detailed route already held. Every other check passed. The tree meets two of the release's
+three targets (clock tree and gates 13.57 mW against 14, 53.52 mW in all against 55) and misses the spread by
+0.019 ns (0.619 against 0.6 at slow). **Release 1.1 is not cut**, and the default stays release 1.0's tree.
 
 Closed since release 1.0, all with figures from runs 21 and 22 (0e8c681) unless stated:
 - the lock, which now includes the testbench;
 - the ECO fix stage's crash (8afb484);
-- repeatable runs (0e8c681);
+- repeatable runs (0e8c681), shown again by runs 29 and 30;
 - THREADS at 8 by default;
-- the review of the tree plan (`doc/design_review.rst`, section 3).
+- the reviews of the leaf-driver plan and of the gated subtree plan (`doc/design_review.rst`, sections 3 and 4);
+- the clock tree power and total power targets, met by the gated subtrees (run 29), though not by the default.
 
 Open:
-- the three tree targets in `tb/pending`. On main's default tree (run 21) they read 28.99 mW, 68.74 mW and 1.753 ns. On the leaf variant (run 25, 27347c6) they read 21.31 mW, 60.73 mW and 0.629 ns;
-- the leaf variant's bist-power miss (BIST 62.11 mW against the burst's 60.73 mW, run 25);
+- the gated subtrees' LVS short (run 29), which keeps the tree a variant;
+- the spread target (0.619 ns in run 29, 1.753 ns with the default tree), and on the default the two power
+  targets, all in `tb/pending`;
+- BIST total power against the burst's, a rule of the specification that the cheaper burst of both new trees
+  misses (`tb/pending` row `bist_total_power`);
 - release 1.1, which is not cut.
 
-The layout pictures are `runs/routed_r21_small.png` (main) and `runs/routed_r25_small.png` (leaf variant). The
-clock net pictures are `runs/clock_r20.png` and `runs/clock_r25.png`. The report excerpts are
-`runs/run21_signoff_report.txt` and `runs/run25_signoff_report.txt`.
+The layout pictures are `runs/routed_r21_small.png` (main), `runs/routed_r29_small.png` (gated subtrees) and
+`runs/routed_r25_small.png` (leaf drivers). The clock net pictures are `runs/clock_r20.png`,
+`runs/clock_r25.png` and `runs/clock_r29.png`. The report excerpts are `runs/run21_signoff_report.txt`,
+`runs/run25_signoff_report.txt` and `runs/run29_signoff_report.txt`.
 
 **Release 1.0** is commit 925cbf5 on main (this repository has no tag for it), signed off by run 20, a clean
 run of 603fe5b.
@@ -86,68 +94,72 @@ clock power groups (`scripts/power_groups.py`) and the floorplan check (`scripts
 
 The table compares the specification's targets with what has been measured. Run 21 is the default flow on
 main, `make global-route THREADS=8` and `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of
-0e8c681, followed by `make handoff`. Run 25 is the leaf-driver tree, `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
-27347c6. Run 20 is release 1.0 (603fe5b). A figure that another run or check made names it.
+0e8c681, followed by `make handoff`. Run 29 builds the gated subtrees, `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
+20c1368, continued from the ECO fix stage with 089c494 (the leaf-driver tree's run 25 is in `runs/clock_tree.rst`). Run 20 is release 1.0 (603fe5b). A figure that another run or check made names it.
 
-| Target | Specification | Default, run 21 (0e8c681) | Leaf variant, run 25 (27347c6) | Release 1.0, run 20 |
+| Target | Specification | Default, run 21 (0e8c681) | Gated subtrees, run 29 (20c1368, ECO fix of 089c494) | Release 1.0, run 20 |
 |---|---|---|---|---|
-| core_clk setup, slow corner, func and mbist, OCV 5%, uncertainty 0.25 ns | 8.62 ns | +0.083 ns | +0.196 ns | +0.001 ns |
-| core_clk setup, typical and fast | 8.62 ns | +2.692, +3.187 ns | +2.734, +3.186 ns | +2.621, +3.128 ns |
-| shift mode setup, slow / typical / fast | 50 ns | +16.42 / +19.67 / +21.54 ns | +13.94 / +18.50 / +21.05 ns | +14.57 / +18.59 / +20.96 ns |
-| Hold, func and mbist, slow / typical / fast | 0.05 ns uncertainty | +0.247 / +0.145 / +0.081 ns | +0.209 / +0.110 / +0.043 ns | +0.227 / +0.155 / +0.098 ns |
-| Hold, shift, slow / typical / fast | 0.05 ns uncertainty | +0.251 / +0.145 / +0.081 ns | +0.209 / +0.110 / +0.043 ns | +0.243 / +0.161 / +0.098 ns |
-| Clock pin slew at typical | 150 ps | 119.3 ps | 71.5 ps | 133.6 ps |
-| Port registers' clock within 0.5 ns of the mean, slow / typical / fast | 0.5 ns | 0.320 / 0.226 / 0.161 ns | 0.194 / 0.134 / 0.092 ns | 0.307 / 0.201 / 0.138 ns |
-| core_clk register arrival spread at slow, SRAM pins apart (own target, clock-tree) | 0.6 ns | 1.753 ns, open | 0.629 ns, open | 1.850 ns |
-| core_clk register insertion delay, min / mean / max, slow | | 2.343 / 3.391 / 4.096 ns | 3.090 / 3.348 / 3.719 ns | 2.323 / 3.420 / 4.173 ns |
-| the same at typical | | 1.495 / 2.174 / 2.658 ns | 1.943 / 2.126 / 2.325 ns | 1.483 / 2.193 / 2.704 ns |
-| the same at fast | | 1.036 / 1.504 / 1.858 ns | 1.325 / 1.456 / 1.588 ns | 1.030 / 1.517 / 1.887 ns |
-| Clock tree and clock gates at the fast-ink burst (own target, clock-power) | 14 mW | 28.99 mW, open | 21.31 mW, open | 28.63 mW |
-| Total power at the fast-ink burst (own target, clock-power) | 55 mW | 68.74 mW, open | 60.73 mW, open | 68.35 mW |
-| sg13g2_buf_16 in the design, hold cells | | 3,625, 2,444 | 109, 664 | 3,599, 2,536 |
-| SRAM clock advance over the SRAMs' own registers, slow (finding B2) | about 1.0 ns | mean 1.002 ns after the tree | mean 0.928 ns after the tree | 1.010 ns after the tree |
+| core_clk setup, slow corner, func and mbist, OCV 5%, uncertainty 0.25 ns | 8.62 ns | +0.083 ns | +0.178 ns | +0.001 ns |
+| core_clk setup, typical and fast | 8.62 ns | +2.692, +3.187 ns | +2.751, +3.211 ns | +2.621, +3.128 ns |
+| shift mode setup, slow / typical / fast | 50 ns | +16.42 / +19.67 / +21.54 ns | +14.38 / +18.68 / +21.12 ns | +14.57 / +18.59 / +20.96 ns |
+| Hold, func and mbist, slow / typical / fast | 0.05 ns uncertainty | +0.247 / +0.145 / +0.081 ns | +0.230 / +0.120 / +0.058 ns | +0.227 / +0.155 / +0.098 ns |
+| Hold, shift, slow / typical / fast | 0.05 ns uncertainty | +0.251 / +0.145 / +0.081 ns | +0.230 / +0.120 / +0.058 ns | +0.243 / +0.161 / +0.098 ns |
+| Clock pin slew at typical | 150 ps | 119.3 ps | 77.6 ps | 133.6 ps |
+| Port registers' clock within 0.5 ns of the mean, slow / typical / fast | 0.5 ns | 0.320 / 0.226 / 0.161 ns | 0.229 / 0.154 / 0.103 ns | 0.307 / 0.201 / 0.138 ns |
+| core_clk register arrival spread at slow, SRAM pins apart (own target, clock-tree) | 0.6 ns | 1.753 ns, open | 0.619 ns, open | 1.850 ns |
+| core_clk register insertion delay, min / mean / max, slow | | 2.343 / 3.391 / 4.096 ns | 3.090 / 3.348 / 3.719 ns | 3.033 / 3.279 / 3.652 ns
+| the same at typical | | 1.495 / 2.174 / 2.658 ns | 1.943 / 2.126 / 2.325 ns | 1.911 / 2.081 / 2.359 ns
+| the same at fast | | 1.036 / 1.504 / 1.858 ns | 1.325 / 1.456 / 1.588 ns | 1.299 / 1.416 / 1.633 ns
+| Clock tree and clock gates at the fast-ink burst (own target, clock-power) | 14 mW | 28.99 mW, open | 13.57 mW, met | 28.63 mW |
+| Total power at the fast-ink burst (own target, clock-power) | 55 mW | 68.74 mW, open | 53.52 mW, met | 68.35 mW |
+| sg13g2_buf_16 in the design, hold cells | | 3,625, 2,444 | 109, 664 | 170, 593
+| SRAM clock advance over the SRAMs' own registers, slow (finding B2) | about 1.0 ns | mean 1.002 ns after the tree | mean 1.018 ns after the tree | 1.010 ns after the tree |
 | Capsule throughput, 40 x 28 box at an unaligned left edge | at most 140 cycles | 140 cycles | 140 cycles | 140 cycles |
 | Coverage (lines, branches) | 90%, 90% | 99.3%, 96.1% | 99.3%, 96.1% | 99.3%, 96.1% |
 | Mutants caught (all, control logic) | 85%, 70% | 28 of 30 (93.3%), 20 of 20 (`runs/mutants.rst`) | the same | the same |
 | Outline | 3:2, 5.65 to 5.81 mm2 | 2,952 x 1,968 um (1.500, 5.810 mm2), core 2,891.52 x 1,905.12 um | the same | the same |
-| Utilization (cells and macros over core less keep-out) | 52% | 51.6% (sign-off's own figure 50.8%) | 49.6% (48.8%) | 51.5% (50.7%) |
-| Standard cells, macros | | 77,973 cells, 1,348,125 um2; 11 macros, 1,449,899 um2 | 76,261 cells, 1,238,633 um2 | 77,739 cells, 1,345,474 um2 |
-| Wire length | | 4.6951 m | 4.5525 m | 4.6024 m |
+| Utilization (cells and macros over core less keep-out) | 52% | 51.6% (sign-off's own figure 50.8%) | 48.9% (48.2%) | 51.5% (50.7%) |
+| Standard cells, macros | | 77,973 cells, 1,348,125 um2; 11 macros, 1,449,899 um2 | 76,261 cells, 1,238,633 um2 | 74,801 cells, 1,202,940 um2
+| Wire length | | 4.6951 m | 4.5525 m | 4.4754 m
 | Size (logic cells, ceiling) | 31,000 planned, 62,000 ceiling | 59,346 logic cells (62,697 with ABC buffers) | the same | the same |
-| Static IR drop at the fast-ink burst | 1.6% per rail | 0.412% (4.94 mV, VDD) at 68.74 mW | 0.383% (4.59 mV, VSS; VDD 0.36%) at 60.73 mW | 0.42% (5.09 mV) at 68.35 mW |
-| Static IR drop under the BIST run (bist-power) | 1.6% per rail | 0.427% (5.12 mV) at 65.47 mW | 0.382% (4.59 mV) at 62.11 mW | 0.439% (5.27 mV) at 65.12 mW |
-| BIST total power against the burst's (finding B5, bist-power) | no more | 65.47 against 68.74 mW | 62.11 against 60.73 mW, **missed** | 65.12 against 68.35 mW |
-| DC current density, burst / BIST | 70% of the LEF limit | 32.8% / 31.5% (VSS Metal1) | 29.8% / 29.0% (VSS Metal1) | 26.1% / 24.9% |
-| Scan chains (finding L5) | 0 to 6 on core_clk, 7 on pen_clk | every chain shifts 0 and 1 through every flop | the same | the same |
+| Static IR drop at the fast-ink burst | 1.6% per rail | 0.412% (4.94 mV, VDD) at 68.74 mW | 0.339% (4.07 mV, VDD) at 53.52 mW | 0.42% (5.09 mV) at 68.35 mW |
+| Static IR drop under the BIST run (bist-power) | 1.6% per rail | 0.427% (5.12 mV) at 65.47 mW | 0.371% (4.45 mV) at 55.42 mW | 0.439% (5.27 mV) at 65.12 mW |
+| BIST total power against the burst's (finding B5, bist-power) | no more | 65.47 against 68.74 mW | 55.42 against 53.52 mW, **missed** (OPEN, `tb/pending`) | 65.12 against 68.35 mW |
+| DC current density, burst / BIST | 70% of the LEF limit | 32.8% / 31.5% (VSS Metal1) | 26.7% / 26.1% (VSS Metal1) | 26.1% / 24.9% |
+| Scan chains (finding L5) | 0 to 6 on core_clk, 7 on pen_clk | every chain shifts 0 and 1 through every flop | every chain shifts 0 and 1 through every flop | the same |
 | TAP and memory BIST on the routed netlist | IDCODE, BYPASS, status, BIST pass and stuck-at fail | 90 of 90 checks | 90 of 90 | 90 of 90 |
-| Antenna, slew, capacitance, fanout | none | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| Antenna, slew, capacitance, fanout | none | 0, 0, 0, 0 | 0, 0, 0, 0 (after 089c494; 1 pin over its capacitance before) | 0, 0, 0, 0 |
 | Global route overflow, router violations | 0 | 0, 0 | 0, 0 | 0, 0 |
-| DRC, LVS | clean | 0 markers, LVS clean | the same | the same |
+| DRC, LVS | clean | 0 markers, LVS clean | 0 markers, **LVS failed on 1 short** | the same |
 | Hand-off views read back | every view | 13 of 13 | 13 of 13 | 13 of 13 |
-| Release bars (`signoff run --release`) | nothing open | `SIGNOFF PASS ink_renderer: 30 passed` (record compared) | `SIGNOFF PASS ink_renderer: 30 passed` | `30 passed` |
-| Repeat of a clean run | identical | run 22 equal to run 21 at every stage and in 115 of 116 sign-off figures (the bench's run time differs) | run 26 equal to run 25 in the same way | not repeatable (runs 17 to 21 of the last milestone parted at the scan stage) |
+| Release bars (`signoff run --release`) | nothing open | `SIGNOFF PASS ink_renderer: 30 passed` (record compared) | not run, sign-off failed | `30 passed` |
+| Repeat of a clean run | identical | run 22 equal to run 21 at every stage and in 115 of 116 sign-off figures (the bench's run time differs) | run 30 equal to run 29 at every stage, as clean runs and again after both were continued at the ECO fix stage, and in 115 of 116 sign-off figures | not repeatable (runs 17 to 21 of the last milestone parted at the scan stage) |
 
 ## Known weaknesses
 
-- The release's three own targets are missed by the default tree and by the leaf variant (`tb/pending`,
-  `runs/clock_tree.rst`, section 5): clock tree and gates 28.99 and 21.31 mW against 14, total power 68.74
-  and 60.73 mW against 55, register arrival spread at slow 1.753 and 0.629 ns against 0.6. The design
-  review's case C2 had estimated the variant's clock power before the build. Only one complete build of the
-  variant was made.
-- In the leaf variant the BIST run draws more than the burst (62.11 against 60.73 mW), so bist-power fails
-  its total-power rule, though IR drop and current density under BIST pass. The burst is then no longer
-  the peak case that the grid is judged at.
-- In the leaf variant two free leaf groups of the middle branch set the spread (3.090 and 3.719 ns at
-  slow); no step after the tree balances leaf groups against each other. Its hold at the fast corner is
-  +0.043 ns, with a quarter of the default tree's hold cells.
+- The default tree misses the release's three own targets (`tb/pending`): clock tree and gates 28.99 mW
+  against 14, total power 68.74 mW against 55, register arrival spread at slow 1.753 ns against 0.6 (run 21).
+  The gated subtrees meet the first two (13.57 and 53.52 mW) and miss the spread by 0.019 ns (run 29), and
+  the leaf drivers missed all three (runs 25 and 26, `runs/clock_tree.rst`).
+- Run 29's routing holds one short (`g_pair[2].u_merge.read_data_phase[31]` with `[29]`) that sign-off's LVS
+  finds and the router's own check does not; its cause was not found, and no step of the flow looks for
+  shorts.
+- With either new tree the BIST run draws more than the burst, so bist-power's total-power rule is unmet and
+  printed as OPEN while its `tb/pending` row stands, though IR drop and current density under BIST pass. The
+  burst is then no longer the peak case that the grid is judged at.
+- In the gated subtrees, 16 clock gates whose clock pins reached 0.147 to 0.190 ns of slew at slow got a
+  pin buffer each at the tree stage, which makes their subtrees the latest; the tree builder's last-level
+  nets reach up to 412 um with eight gate pins, and its cluster settings did not change them. 26 register
+  clock pins exceed the flow's own 0.12 ns at slow (sign-off's typical limit of 150 ps holds at 77.6 ps).
 - The default tree keeps the SRAMs' A_BIST_CLK pins on the register tree, unlike A_CLK (review case C1): the
   macros' views time A_DOUT from A_CLK only, so sign-off reads BIST reads with A_CLK's 1.0 ns advance. The
-  leaf variant puts both pins on the SRAM tree. Sign-off's timing in mbist mode passes in both.
+  two new trees put both pins on the SRAM tree. Sign-off's timing in mbist mode passes with each.
 - Setup repair at global route can string long chains of rebuffer cells (48 on run 15's failing path).
   The ECO fix stage shortens such a chain on a failing endpoint, but the repair that makes them is unchanged.
-- The gate copies' GCLK slew is read by no check (review case C4); each copy sits beside its leaf buffer.
-- The own spread figure takes each register's latest rise arrival and reads 0.629 ns where sign-off's clock
-  skew figure reads 0.599 ns.
+- The gate copies' GCLK slew is read by no check at slow (review cases C4 and D3); sign-off reads it at
+  typical.
+- The own spread figure takes each register's latest rise arrival and reads 0.619 ns in run 29 where
+  sign-off's clock skew figure reads 0.590 ns.
 - The read-data regions hold a bank's registers beside its DOUT edge, not each register beside its own
   pin, so a DOUT net can run along the edge. The ECO fix stage buffers SRAM outputs over 58 fF on routed
   parasitics (one in run 25).
@@ -158,10 +170,10 @@ main, `make global-route THREADS=8` and `make signoff THREADS=8 SIGNOFF_FLAGS=--
 - The SPEF carries the time of writing in its *DATE line and the GDS in its BGNLIB and BGNSTR records, so
   two builds' files differ in those bytes, and a rerun extraction makes the next stage run again with the
   same result. `runs/compare_builds.py` leaves those bytes out.
-- `duplicates` lists two pairs in the changes since release 1.0: the nearest-tap search in
-  `flow/clock_leaves.tcl` has the same shape as the one in `flow/clock_trunk.tcl`, and the layer colour loop
-  of `runs/clock_picture.py` that of `flow/picture.py`. Both were left, since merging them changes the flow
-  after the signed-off runs.
+- `duplicates` lists two pairs from the last milestone: the nearest-tap search in `flow/clock_leaves.tcl` has
+  the same shape as the one in `flow/clock_trunk.tcl`, and the layer colour loop of `runs/clock_picture.py`
+  that of `flow/picture.py`. Both were left, since merging them changes the flow after the signed-off runs.
+  The pair that this milestone's subtree code added was merged (20c1368).
 - Two mutants survive sign-off's mutant run at 832b8c2 (28 of 30 caught): a defer snoop valid bit stuck
   at 1 in the scan engine and a defer reservation in the suspend cycle. Neither changes an output that the
   specification defines; sign-off does not let the top-level bench reach inside the design, so the
@@ -190,7 +202,7 @@ main, `make global-route THREADS=8` and `make signoff THREADS=8 SIGNOFF_FLAGS=--
 | `tests/` | cases generated from the model, unit benches, scan shift, four-state and netlist TAP and BIST benches, bad inputs of the own checks |
 | `constraints/` | SDC for the modes func, shift and mbist |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks (floorplan, layout, current density, scan shift, four-state, TAP and BIST on the netlist, clock tree figures, clock power groups) and the hand-off scripts |
+| `scripts/` | the project's own checks (floorplan, layout, current density, scan shift, four-state, TAP and BIST on the netlist, clock tree figures, clock power groups), a tree-stage clock power estimate and the hand-off scripts |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | run table, run records, layout and clock net pictures, and the scripts that made the comparisons and pictures |
@@ -210,8 +222,8 @@ The test command, which CI runs, is:
 It runs the model's self-test, `signoff run signoff/ink_renderer.toml --only lock,design,bench,coverage,mutants`,
 the flow through detailed placement (with the chains stitched), the floorplan and scan target check, and
 `signoff run --early` on the placed database, and ends with a count of passed and failed checks. A run of
-`.ci/run` in a clean clone of 1cacd66 with an empty HOME and CI_THREADS=8 ended `ci: 5 passed, 0 failed`
-in 765 s.
+`.ci/run` in a clean clone of 3f283f7 with HOME unset and CI_THREADS=6 ended `ci: 5 passed, 0 failed`
+in 797 s.
 Other targets:
 
 | Target | Does |
@@ -238,11 +250,14 @@ final layout against the burst's limits), `clock-tree` (core_clk register arriva
 each corner on the final parasitics, the SRAM clock pins apart, and the spread at slow against 0.6 ns) and
 `clock-power` (sign-off's power table at the burst grouped into clock tree, clock gates, flops, SRAMs,
 logic, other buffers and hold cells, with the clock tree and gates against 14 mW and the total against
-55 mW). The last two print a miss whose row stands in `tb/pending` as OPEN. Each was seen to fail on a bad
+55 mW). The last two, and bist-power's total power, print a miss whose row stands in `tb/pending` as
+OPEN. Each was seen to fail on a bad
 input (`tests/cases/own/` and `runs/project_checks.rst`; the clock-tree check on run 20's layout).
 
-`make signoff FLOW=leaves OVERRIDES=flow/overrides/clock_leaves.tcl` builds the leaf-driver tree into
-`build/leaves/`. `runs/compare_builds.py BUILD_A BUILD_B` compares two build folders stage by stage.
+`make signoff FLOW=subtrees OVERRIDES=flow/overrides/subtrees.tcl` builds the gated subtrees into
+`build/subtrees/`, and `make signoff FLOW=leaves OVERRIDES=flow/overrides/clock_leaves.tcl` the leaf-driver
+tree into `build/leaves/`. `scripts/clock_power_estimate.tcl` estimates a tree stage's clock power from a
+sign-off run's activity. `runs/compare_builds.py BUILD_A BUILD_B` compares two build folders stage by stage.
 
 `build/` may be a link to a folder elsewhere; every stage reruns only when the content of its inputs changes.
 `FLOW=NAME` builds into `build/NAME/`, and `OVERRIDES=FILE` adds a settings file (`flow/overrides/`).
