@@ -100,7 +100,9 @@ of 20c1368 and were continued in their own folders from the ECO fix stage
 with 089c494 after run 29's sign-off failed one capacitance pin; their
 sign-off then failed LVS on one short. Run 31 is release 1.0's tree as a
 flow variant and run 32 the landed default, each built through the repaired
-tree in a clean clone and equal to run 21 there. The tree-stage trials of
+tree in a clean clone and equal to run 21 there. Run 33 is `signoff run
+--release` at d458bb1 on run 21's build folder, which printed ``SIGNOFF
+PASS ink_renderer: 30 passed`` with the committed runs/signoff.csv. The tree-stage trials of
 runs/clock_tree.rst, section 8.2, are not numbered runs. Runs 21, 22 and 27 have release
 1.0's tree. Runs 23 to 26 and 28 have the leaf-driver tree of section 9 of
 the specification, and runs 23 and 24 stopped at the tree stage's check of

@@ -364,8 +364,11 @@ check on one short::
 
 Run 30 failed the same way. The router's reports of the detailed route,
 the ECO and the ECO fix list no violation, and the wires of net [29] near
-these pins are the same from the detailed route on. The short itself was
-not located, and no step of the flow looks for shorts. The release 1.0
+these pins are the same from the detailed route on. A trace of the GDS's
+Metal1 to Metal4 shapes and vias from the first pin, within 120 um of it,
+did not reach the second, so the short lies further along the two nets or
+in layers that the trace left out. It was not located, and no step of the
+flow looks for shorts. The release 1.0
 tree is the default again (3f283f7), and the gated subtrees are the flow
 variant flow/overrides/subtrees.tcl, which gives run 29's settings
 exactly. Run 32 built the landed default through the tree stage and gave

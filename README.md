@@ -34,7 +34,9 @@ variants and off by default. Its default build was run again through the tree st
 stage, whose new capacitance step found nothing to mend, gave run 21's database again when run on run 21's
 ECO database. The other stages' scripts are those of 0e8c681. make's THREADS default is 8. Run on run 21's
 layout, the clock-tree and clock-power checks print OPEN, since their targets stand in `tb/pending`, and the
-landed bist-power comparison passes (65.47 mW against the burst's 68.74).
+landed bist-power comparison passes (65.47 mW against the burst's 68.74). On run 21's build folder at commit
+d458bb1, `signoff run --release` printed `SIGNOFF PASS ink_renderer: 30 passed; not applicable: frozen,
+rebuilt, levels, faults` (run 33), with the committed `runs/signoff.csv` compared.
 
 **Gated subtrees (release 1.1 candidate).** `make signoff FLOW=subtrees OVERRIDES=flow/overrides/subtrees.tcl`
 builds the tree of `doc/specification.rst`, section 9.2: every clock gate at the centre of its registers with
@@ -45,7 +47,8 @@ netlist to the GDS. Run 29's sign-off failed its capacitance check on one pin, s
 resizes drivers over their capacitance (089c494), and both runs were continued from that stage in their own
 folders. Run 29 then printed `SIGNOFF FAIL ink_renderer (not signed off): 28 passed; failed: lvs`, on one
 short between `g_pair[2].u_merge.read_data_phase[31]` and `[29]` that the router's own check did not report
-and that the detailed route already held. Every other check passed. The tree meets two of the release's
+and that the detailed route already held. Every other sign-off check passed, `own-checks: 0 of 8 failed`
+(clock-tree and bist-power's total power printed OPEN), and `make handoff` read back 13 of 13 views. The tree meets two of the release's
 three targets (clock tree and gates 13.57 mW against 14, 53.52 mW in all against 55) and misses the spread by
 0.019 ns (0.619 against 0.6 at slow). **Release 1.1 is not cut**, and the default stays release 1.0's tree.
 
