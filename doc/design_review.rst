@@ -226,15 +226,16 @@ no tool. Four faults were reported.
 ===  ============================================  ========  ============================================  ========================
 ID   Failing case                                  Severity  Fix, or reason for none                       Covered by
 ===  ============================================  ========  ============================================  ========================
-D1   Section 7.2 gave the BIST run's SRAM power    high      The ratios in section 7.2 were stale and are  bist-power (runs 29,
-     as 3.04 times the burst's and all eleven                corrected. The engine enables only the group  30), tb/pending row
-     macros at 85 mW, which reads as every group             under test (A_BIST_EN by group), and the      bist_total_power
+D1   Section 7.2 gave the BIST run's SRAM power    high      The ratios in section 7.2 were stale and are  bist-power (runs 29, 30)
+     as 3.04 times the burst's and all eleven                corrected. The engine enables only the group
+     macros at 85 mW, which reads as every group             under test (A_BIST_EN by group), and the
      enabled at once (80.8 mW). No tree could                BIST run draws 31.46 mW of SRAM power
      then bring BIST within the burst.                       against the burst's 10.35 mW (run 25). The
-                                                             rule's miss itself stands, because a cheap
-                                                             burst no longer covers that difference. IR
-                                                             drop and current density under BIST are
-                                                             judged at BIST's own power.
+                                                             rule's miss itself stands for both new trees
+                                                             (55.42 against 53.52 mW in run 29), because
+                                                             a cheap burst no longer covers that
+                                                             difference. IR drop and current density
+                                                             under BIST are judged at BIST's own power.
 
 D2   With most gates open at the burst, the        medium    No change. The estimate assumed gate duties   clock-power (runs 29,
      subtrees' drivers and leaves bring the clock            of 0.5 to 0.7. The bench's own activity at    30)

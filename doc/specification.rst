@@ -929,7 +929,7 @@ instead: static IR drop at most 1.6% at its own power, DC current density
 at most 70% of the LEF limit, and total power no more than the burst's.
 The last of these is unmet by both new trees, whose cheaper clock network
 lowers the burst more than the BIST run (55.42 against 53.52 mW with the
-gated subtrees, run 29), and stands in tb/pending (bist_total_power).
+gated subtrees, run 29). Release 1.0's tree, the default, meets it.
 
 A start is accepted only while bist_allowed holds (window disabled, ink
 pipeline idle, no window clear and no table write in progress) and no run is

@@ -81,8 +81,9 @@ clock-power                tests/cases/own/power_over (clock cells over   ``FAIL
 clock-tree                 run 20's final database and slow SPEF          ``clock-tree: FAIL, slow register arrival
                            (release 1.0's tree)                           spread 1.850 ns against 0.600 ns``, exit 1
 mk/signoff.mk bist-power   tests/cases/own/bist_power_over (BIST total    ``FAIL total power 95.00 mW against the
-total power                95.0 mW) against main's burst report, with     burst's 69.15 mW``, exit 1; with tb/pending
-                           tests/cases/own/pending_locked                 it prints ``OPEN total power``, exit 0
+total power                95.0 mW) against main's burst report, with     burst's 69.15 mW``, exit 1; with
+                           tests/cases/own/pending_locked                 tests/cases/own/pending_bist it prints
+                                                                          ``OPEN``, exit 0
 flow/cts.tcl               run 23's placement through the tree stage      ``1 registers or clock gates lost their
                            with the legalization ahead of the tree        clock``, the stage stops (runs/clock_tree.rst)
                            builder taken out

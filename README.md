@@ -48,7 +48,8 @@ resizes drivers over their capacitance (089c494), and both runs were continued f
 folders. Run 29 then printed `SIGNOFF FAIL ink_renderer (not signed off): 28 passed; failed: lvs`, on one
 short between `g_pair[2].u_merge.read_data_phase[31]` and `[29]` that the router's own check did not report
 and that the detailed route already held. Every other sign-off check passed, `own-checks: 0 of 8 failed`
-(clock-tree and bist-power's total power printed OPEN), and `make handoff` read back 13 of 13 views. The tree meets two of the release's
+(clock-tree and bist-power's total power printed OPEN, the latter on a `tb/pending` row
+`bist_total_power` that was removed afterwards because main's default meets that rule), and `make handoff` read back 13 of 13 views. The tree meets two of the release's
 three targets (clock tree and gates 13.57 mW against 14, 53.52 mW in all against 55) and misses the spread by
 0.019 ns (0.619 against 0.6 at slow). **Release 1.1 is not cut**, and the default stays release 1.0's tree.
 
@@ -65,7 +66,8 @@ Open:
 - the spread target (0.619 ns in run 29, 1.753 ns with the default tree), and on the default the two power
   targets, all in `tb/pending`;
 - BIST total power against the burst's, a rule of the specification that the cheaper burst of both new trees
-  misses (`tb/pending` row `bist_total_power`);
+  misses (55.42 against 53.52 mW in run 29). Main's default meets it, so it has no `tb/pending` row, and a
+  build of either variant fails bist-power on it;
 - release 1.1, which is not cut.
 
 The layout pictures are `runs/routed_r21_small.png` (main), `runs/routed_r29_small.png` (gated subtrees) and
@@ -127,7 +129,7 @@ main, `make global-route THREADS=8` and `make signoff THREADS=8 SIGNOFF_FLAGS=--
 | Size (logic cells, ceiling) | 31,000 planned, 62,000 ceiling | 59,346 logic cells (62,697 with ABC buffers) | the same | the same |
 | Static IR drop at the fast-ink burst | 1.6% per rail | 0.412% (4.94 mV, VDD) at 68.74 mW | 0.339% (4.07 mV, VDD) at 53.52 mW | 0.42% (5.09 mV) at 68.35 mW |
 | Static IR drop under the BIST run (bist-power) | 1.6% per rail | 0.427% (5.12 mV) at 65.47 mW | 0.371% (4.45 mV) at 55.42 mW | 0.439% (5.27 mV) at 65.12 mW |
-| BIST total power against the burst's (finding B5, bist-power) | no more | 65.47 against 68.74 mW | 55.42 against 53.52 mW, **missed** (OPEN, `tb/pending`) | 65.12 against 68.35 mW |
+| BIST total power against the burst's (finding B5, bist-power) | no more | 65.47 against 68.74 mW | 55.42 against 53.52 mW, **missed** | 65.12 against 68.35 mW |
 | DC current density, burst / BIST | 70% of the LEF limit | 32.8% / 31.5% (VSS Metal1) | 26.7% / 26.1% (VSS Metal1) | 26.1% / 24.9% |
 | Scan chains (finding L5) | 0 to 6 on core_clk, 7 on pen_clk | every chain shifts 0 and 1 through every flop | every chain shifts 0 and 1 through every flop | the same |
 | TAP and memory BIST on the routed netlist | IDCODE, BYPASS, status, BIST pass and stuck-at fail | 90 of 90 checks | 90 of 90 | 90 of 90 |
@@ -147,8 +149,9 @@ main, `make global-route THREADS=8` and `make signoff THREADS=8 SIGNOFF_FLAGS=--
 - Run 29's routing holds one short (`g_pair[2].u_merge.read_data_phase[31]` with `[29]`) that sign-off's LVS
   finds and the router's own check does not; its cause was not found, and no step of the flow looks for
   shorts.
-- With either new tree the BIST run draws more than the burst, so bist-power's total-power rule is unmet and
-  printed as OPEN while its `tb/pending` row stands, though IR drop and current density under BIST pass. The
+- With either new tree the BIST run draws more than the burst, so bist-power's total-power rule is unmet
+  (it prints OPEN only while `tb/pending` holds a row `bist_total_power`, which main does not need), though
+  IR drop and current density under BIST pass. The
   burst is then no longer the peak case that the grid is judged at.
 - In the gated subtrees, 16 clock gates whose clock pins reached 0.147 to 0.190 ns of slew at slow got a
   pin buffer each at the tree stage, which makes their subtrees the latest; the tree builder's last-level
