@@ -26,7 +26,9 @@ check_placement -verbose
 # The detailed router takes its top layer from set_routing_layers, which
 # gives the global router TopMetal1, so it is held to the signal layers
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
-detailed_route -output_drc $build_dir/5_route_drc.rpt \
-  -droute_end_iter $route_iterations -verbose 1
+with_cut_margin {
+  detailed_route -output_drc $build_dir/5_route_drc.rpt \
+    -droute_end_iter $route_iterations -verbose 1
+}
 
 write_db $build_dir/5_route.odb

@@ -66,7 +66,7 @@ proc remove_touched_wires {before} {
 proc route_signal_layers {args} {
   global min_signal_layer max_signal_layer router_top_layer
   set_routing_layers -signal $min_signal_layer-$max_signal_layer
-  detailed_route {*}$args
+  with_cut_margin {detailed_route {*}$args}
   set_routing_layers -signal $min_signal_layer-$router_top_layer
 }
 

@@ -132,6 +132,40 @@ proc set_flow_routing {} {
   set_global_routing_layer_adjustment $router_top_layer 1.0
 }
 
+# Runs the script with the plain spacing rule of each cut layer in
+# cut_spacing_layers raised by cut_spacing_margin, and restores the rules
+# afterwards, whether the script failed or not
+proc with_cut_margin {script} {
+  global cut_spacing_layers cut_spacing_margin
+  set tech [ord::get_db_tech]
+  set margin [ord::microns_to_dbu $cut_spacing_margin]
+  set raised {}
+  foreach name $cut_spacing_layers {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL" || [$layer getType] ne "CUT"} {
+      error "with_cut_margin: $name is not a cut layer"
+    }
+    # The plain rule is the smallest; the adjacent-cut rule is wider
+    set plain ""
+    foreach rule [$layer getV54SpacingRules] {
+      if {$plain eq "" || [$rule getSpacing] < [$plain getSpacing]} {
+        set plain $rule
+      }
+    }
+    if {$plain eq ""} {
+      error "with_cut_margin: $name has no spacing rule"
+    }
+    lappend raised $plain [$plain getSpacing]
+    $plain setSpacing [expr {[$plain getSpacing] + $margin}]
+    puts [format "cut spacing: %s %.3f um while routing" $name [ord::dbu_to_microns [$plain getSpacing]]]
+  }
+  set status [catch {uplevel 1 $script} result options]
+  foreach {rule spacing} $raised {
+    $rule setSpacing $spacing
+  }
+  return -options $options $result
+}
+
 # Antenna jumpers go one layer up, so the repair takes Metal5 as the top
 proc repair_flow_antennas {args} {
   global min_signal_layer max_signal_layer router_top_layer

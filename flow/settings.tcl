@@ -258,28 +258,29 @@ set routability_driven 1
 # ============================================================================
 
 set clock_root_buffer      sg13g2_buf_16
-set clock_buffer_distance  100.0
 
-# Below each branch tap, each clock gate gets a tree of its own from where
-# the placer put it, and the free registers one tree a branch (release
-# 1.0). Two other styles are flow variants. The gated subtrees
-# (overrides/subtrees.tcl) place every gate at the centre of its registers
-# with a driver and a leaf buffer for each group below it, and free
-# registers under a head buffer in its place. The leaf drivers
-# (overrides/clock_leaves.tcl) put a copy of the gate and a leaf buffer
-# beside every group. The settings after the tree builder's serve those
-# styles only.
-set clock_tree_style         gate_trees
-set clock_sram_pins          {A_CLK}
-set clock_buffers            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_tree_root_buffer   sg13g2_buf_16
-set clock_sink_buffer        ""
-set clock_tree_buffer        ""
+# Below each branch tap, every clock gate is placed at the centre of its
+# registers and drives a subtree of its own: a driver and a leaf buffer for
+# each group of registers, each sized by its load. A gate whose registers
+# span more than the reach, or make more than eight groups, gets a copy for
+# each further subtree. The branch's free registers get the same subtrees
+# under a head buffer in place of the gate. The tree builder then builds
+# one tree a branch over the gates and heads, so that every register sits
+# three cells below it, and only the tree above the gates switches every
+# cycle. Release 1.0's tree (overrides/gate_trees.tcl) and run 25's leaf
+# drivers (overrides/clock_leaves.tcl) are flow variants.
+set clock_tree_style         subtrees
+set clock_sram_pins          {A_CLK A_BIST_CLK}
+set clock_buffers            {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_tree_root_buffer   sg13g2_buf_8
+set clock_sink_buffer        sg13g2_buf_8
+set clock_tree_buffer        sg13g2_buf_8
 set clock_sink_cluster       8
-set clock_cluster_diameter   60.0
+set clock_cluster_diameter   250.0
+set clock_buffer_distance    300.0
 
 set clock_leaf_size          8
-set clock_leaf_diameter      80.0
+set clock_leaf_diameter      100.0
 set clock_leaf_head_buffer   sg13g2_buf_2
 set clock_gate_leaf_diameter 150.0
 set clock_subtree_reach      400.0
@@ -320,7 +321,7 @@ set clock_advance_tolerance 0.08
 # of the first step only. Otherwise a branch that a cell took past the
 # latest becomes the new target, and with branches a cell apart the delay
 # cells leapfrog until the steps run out.
-set clock_balance_fixed_target 0
+set clock_balance_fixed_target 1
 
 # ============================================================================
 # Timing repair
@@ -330,11 +331,13 @@ set setup_margin      0.05
 set hold_margin       0.08
 
 # Delay cells in front of a clock gate whose enable has less slack than the
-# margin: one per step of missing slack, three at most
+# margin: one per step of missing slack, two at most. A gate sits three
+# cells above its registers, so only an enable still short after repair
+# gets them.
 set clock_gate_master sg13g2_slgcp_1
-set clock_gate_margin 0.6
+set clock_gate_margin 0.15
 set clock_gate_step   0.2
-set clock_gate_cells  3
+set clock_gate_cells  2
 
 # A gate enable that still misses gets this buffer beside its driver
 set clock_gate_enable_buffer sg13g2_buf_8
@@ -373,6 +376,17 @@ set antenna_margin 10
 
 set route_iterations 64
 set antenna_rounds   3
+
+# The kit's extraction deck grows every Via1 to Via4 cut by 5 nm and then
+# closes gaps of up to 0.21 um, so two cuts of different nets at the
+# technology LEF's 0.22 um, side by side, become one contact there and join
+# their nets. In run 29 two Via1 on the B and C pins of one sg13g2_nor3_1,
+# 0.41 um apart, joined g_pair[2].u_merge.read_data_phase[29] and [31], and
+# sign-off's LVS failed on a layout that its DRC passed. While the detailed
+# router runs, these layers' plain cut spacing is raised by the margin below
+# (um); the databases keep the LEF's rules.
+set cut_spacing_layers {Via1 Via2 Via3 Via4}
+set cut_spacing_margin 0.01
 
 # ============================================================================
 # ECO

@@ -2,8 +2,8 @@
 # signoff.mk : project checks beside the sign-off command
 # ============================================================================
 
-OWN_CHECKS    := scan-shift xcheck netlist-bist-tap current-density check-layout bist-power \
-                 clock-tree clock-power
+OWN_CHECKS    := scan-shift xcheck netlist-bist-tap current-density check-layout cut-spacing \
+                 bist-power clock-tree clock-power
 LAYOUT_STAGE  ?= 6_final
 SIGNOFF_MAIN  := build/signoff/ink_renderer
 SIGNOFF_VARS  := -D final=$(BUILD)
@@ -105,6 +105,14 @@ clock-power:
 
 check-layout: $(BUILD)/$(LAYOUT_STAGE).odb
 	FLOW_STAGE=$(LAYOUT_STAGE) $(OPENROAD) scripts/check_layout.tcl
+
+# No two cuts of different signal nets closer than the LEF's spacing and
+# the router's margin (flow/settings.tcl, cut_spacing_margin), which the
+# kit's extraction deck would read as one contact
+CUT_MARGIN := $(shell sed -n 's/^set cut_spacing_margin *//p' flow/settings.tcl)
+cut-spacing: $(BUILD)/6_final.def
+	python3 scripts/cut_spacing.py --lef $(PLATFORM_LEF)/sg13g2_tech.lef --def $(BUILD)/6_final.def \
+	  --margin $(CUT_MARGIN)
 
 # ============================================================================
 # BIST power
