@@ -929,7 +929,7 @@ instead: static IR drop at most 1.6% at its own power, DC current density
 at most 70% of the LEF limit, and total power no more than the burst's.
 The last of these is unmet by both new trees, whose cheaper clock network
 lowers the burst more than the BIST run (55.42 against 53.52 mW with the
-gated subtrees, run 29). Release 1.0's tree, the default, meets it.
+gated subtrees, run 29), and stands open. Release 1.0's tree meets it.
 
 A start is accepted only while bist_allowed holds (window disabled, ink
 pipeline idle, no window clear and no table write in progress) and no run is
@@ -1021,7 +1021,11 @@ its DOUT pins. Only Metal5 can cross the banks, and the SRAM straps leave
 3,739 of the 4,104 Metal5 tracks over the nine 512x64 banks to signals. The
 global router is given TopMetal1 as its top layer with no capacity, since it
 closes its top layer over any macro that obstructs the layer below, so
-Metal5 over the banks stays open to it (the record of Metal5 over the banks). Each pair's scan slice sits in its own channel, so
+Metal5 over the banks stays open to it (the record of Metal5 over the banks).
+The detailed router keeps the cuts of Via1 to Via4 0.23 um apart, 0.01 um
+more than the technology LEF's spacing, because the kit's extraction deck
+reads two cuts of different nets 0.22 um apart, side by side, as one
+contact (run 29's short). Each pair's scan slice sits in its own channel, so
 a channel exchanges only the selected pixel state, lane coverage, addresses
 and control with the middle strip, about 100 nets, and both channel ends
 are open.
@@ -1049,11 +1053,11 @@ have small local trees from their pins.
 9.2 Gated subtrees
 ------------------
 
-The gated subtrees are release 1.1's tree, a flow variant
-(flow/overrides/subtrees.tcl) until a clean build of it signs off. The
-default flow builds release 1.0's tree, described at the end of this
-section. Below each tap, every core_clk register is three cells below its
-branch's tree: a clock gate or a head buffer, a driver and a leaf buffer.
+The gated subtrees are release 1.1's tree and the default flow's.
+Release 1.0's tree, described at the end of this section, is the flow
+variant flow/overrides/gate_trees.tcl. Below each tap, every core_clk
+register is three cells below its branch's tree: a clock gate or a head
+buffer, a driver and a leaf buffer.
 Each gate is placed at the centre of its registers and drives them through
 a subtree of its own, which switches only in the cycles that the gate
 passes. The free registers of a branch get the same subtrees, with a head
@@ -1089,7 +1093,7 @@ before the mean of all core_clk registers gets sg13g2_buf_4 delay cells
 ahead of its gate or head, one for each 0.12 ns of its lag.
 
 Only the tree above the gates and heads, the gates' clock pins and the
-free subtrees switch every cycle. Release 1.0's tree, the default, gives
+free subtrees switch every cycle. Release 1.0's tree gives
 every gate a tree of its own from where the placer put it. A merge slot's 73
 registers lie across 1.1 mm, and their gate's tree took 33 sg13g2_buf_16.
 Those trees drew most of the 28.6 mW of the clock network at the fast-ink

@@ -357,19 +357,15 @@ BIST total power at most the burst's   53.52 mW  55.42 mW    the burst's clock n
                                                              31.5 mW of SRAM power against the burst's 10.35
 =====================================  ========  ==========  =========================================================
 
-The tree is not the default, because run 29's sign-off failed its LVS
-check on one short::
+The tree was not made the default then, because run 29's sign-off failed
+its LVS check on one short::
 
     fail shorts: 1 shorts: g_pair[2].u_merge.read_data_phase[31] [g_pair[2].u_merge._1842_/A1 (2399.28, 606.69)] with g_pair[2].u_merge.read_data_phase[29] [g_pair[2].u_merge._1849_/A1 (2397.36, 602.91)]
 
-Run 30 failed the same way. The router's reports of the detailed route,
-the ECO and the ECO fix list no violation, and the wires of net [29] near
-these pins are the same from the detailed route on. A trace of the GDS's
-Metal1 to Metal4 shapes and vias from the first pin, within 120 um of it,
-did not reach the second, so the short lies further along the two nets or
-in layers that the trace left out. It was not located, and no step of the
-flow looks for shorts. The release 1.0
-tree is the default again (3f283f7), and the gated subtrees are the flow
-variant flow/overrides/subtrees.tcl, which gives run 29's settings
-exactly. Run 32 built the landed default through the tree stage and gave
-run 21's databases (runs/repeat_r21_r32.txt).
+Run 30 failed the same way, and the router's reports list no violation.
+Release 1.0's tree became the default again (3f283f7), and run 32 built
+that default through the tree stage with run 21's databases
+(runs/repeat_r21_r32.txt). The short was then found at two Via1 of the two
+nets 0.41 um apart, which the kit's extraction deck reads as one contact
+(runs/lvs_short.rst). With the router's cut margin, the gated subtrees are
+the default again in e46237f, whose clean runs are runs 34 and 35.
