@@ -91,6 +91,13 @@ Run  Record               Commit        Stage      WNS (ns)  TNS      Hold      
                           variant
 32   clock_tree.rst       3f283f7,      tree       +0.083    0        +0.071    not run   n/a    n/a
                           clean clone   repair
+34   lvs_short.rst        e46237f,      sign-off   +0.178    0        +0.058    0         0      1,202,940 um2
+                          clean clone
+35   repeatability.rst    e46237f,      sign-off   +0.178    0        +0.058    0         0      1,202,940 um2
+                          clean clone
+36   README.rst           357d982 on    release    +0.178    0        +0.058    0         0      1,202,940 um2
+                          run 34's      bars
+                          build
 ===  ===================  ============  =========  ========  =======  ========  ========  =====  ==============
 
 Runs 21 and 22 were started together from one commit on one machine, and so
@@ -102,7 +109,14 @@ sign-off then failed LVS on one short. Run 31 is release 1.0's tree as a
 flow variant and run 32 the landed default, each built through the repaired
 tree in a clean clone and equal to run 21 there. Run 33 is `signoff run
 --release` at d458bb1 on run 21's build folder, which printed ``SIGNOFF
-PASS ink_renderer: 30 passed`` with the committed runs/signoff.csv. The tree-stage trials of
+PASS ink_renderer: 30 passed`` with the committed runs/signoff.csv. Runs 34 and 35 are clean runs of e46237f, started together, with the
+gated subtrees as the default and the router's cut margin
+(runs/lvs_short.rst). Each printed ``SIGNOFF PASS ink_renderer: 29 passed``
+and ``own-checks: 0 of 9 failed``, and they are equal at every stage
+(runs/repeat_r34_r35.txt). Run 36 is ``signoff run --release`` at 357d982
+on run 34's build folder, with run 34's record committed as
+runs/signoff.csv. It printed ``SIGNOFF PASS ink_renderer: 30 passed``
+(runs/run36_release_report.txt), so 357d982 is release 1.1. The tree-stage trials of
 runs/clock_tree.rst, section 8.2, are not numbered runs. Runs 21, 22 and 27 have release
 1.0's tree. Runs 23 to 26 and 28 have the leaf-driver tree of section 9 of
 the specification, and runs 23 and 24 stopped at the tree stage's check of
@@ -110,7 +124,7 @@ the constraints with four registers unclocked (runs/clock_tree.rst). Runs 27
 and 28 went as far as the repaired tree only, and give the flow's own
 figures there.
 
-Runs 5, 8 to 10, 12 to 18, 20 to 22, 25, 26, 29 and 30 give sign-off's figures (runs 16b, 18b and 19b only
+Runs 5, 8 to 10, 12 to 18, 20 to 22, 25, 26, 29, 30, 34 and 35 give sign-off's figures (runs 16b, 18b and 19b only
 their clocks, slack and electrical checks) (TNS is the sum of the misses as
 sign-off prints it; hold is the worst of every mode and corner). Run 6 and
 7 give the flow's own figures after the clock tree. Run 8 is at the

@@ -327,7 +327,7 @@ Sign-off's clock skew figure                     1.762 ns                    0.5
 Clock pin slew at typical                        133.6 ps                    71.5 ps                     77.6 ps
 Port register skew (slow, typical, fast)         0.307, 0.201, 0.138 ns      0.194, 0.134, 0.092 ns      0.229, 0.154, 0.103 ns
 Hold cells (sg13g2_dlygate4sd3_1)                2,536                       664                         593
-Setup, func and mbist (slow, typical, fast)      +0.001, +2.621, +3.128 ns   +0.196, +2.734, +3.186 ns   +0.178, +2.751, +3.211 ns
+Setup, func and mbist (slow, typical, fast)      +0.001, +2.621, +3.128 ns   +0.196, +2.734, +3.186 ns   +0.178, +2.751, +3.210 ns
 Setup, shift (slow, typical, fast)               +14.566, +18.590, +20.959   +13.939, +18.497, +21.052   +14.380, +18.677, +21.124
                                                  ns                          ns                          ns
 Hold, every mode (slow, typical, fast)           +0.227, +0.155, +0.098 ns   +0.209, +0.110, +0.043 ns   +0.230, +0.120, +0.058 ns
@@ -341,6 +341,17 @@ Wire length                                      4.6024 m                    4.5
 
 The shift figures of run 20 are in ns. Run 20's hold at typical and fast is
 that of func and mbist; its shift mode read +0.243, +0.161 and +0.098 ns.
+Run 29's fast setup was given as +3.211 ns in the last session's records;
+sign-off's figure is +3.21046 ns.
+
+Run 34, release 1.1 (e46237f), has run 29's tree and placement and was
+routed with the cut margin (runs/lvs_short.rst). Its sign-off figures
+differ from run 29's only in the fourth or later digit
+(runs/repeat_r29_r34.txt). Every figure of the table above reads the same
+for it at the precision given, from its own reports (power groups,
+clock-tree figures at each corner, the port skew report at slow and fast,
+bist-power and sign-off's report). The port register skew at typical was
+not read again for run 34.
 
 8.5 Targets and open items
 --------------------------

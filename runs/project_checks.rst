@@ -87,6 +87,12 @@ total power                95.0 mW) against main's burst report, with     burst'
 flow/cts.tcl               run 23's placement through the tree stage      ``1 registers or clock gates lost their
                            with the legalization ahead of the tree        clock``, the stage stops (runs/clock_tree.rst)
                            builder taken out
+scripts/cut_spacing.py     tests/cases/own/cut_pair.def (two Via1 of      ``FAIL cut_spacing`` on 1 pair of cuts
+(cut-spacing)              different nets 0.41 um apart); the final DEF   closer than the bar, exit 1 each; on
+                           of run 29 and of run 21; a copy of the case    the copy ``routing word Via9_ZZ`` is not
+                           naming a via that the LEF lacks                understood, exit 1 (runs/lvs_short.rst)
+flow/load.tcl              the router's check_drc on run 29's routed      one Cut Spacing violation on Via1 with the
+with_cut_margin            database around u_slice._1366_                 margin, none without (runs/lvs_short.rst)
 =========================  =============================================  =============================================
 
 The bad netlists of the simulations were made from the netlists named in

@@ -81,6 +81,8 @@ Runs 25 and 26         21 of 21 equal                       both PASS, 115 of 11
 Runs 29 and 30         21 of 21 equal as clean runs, and    both FAIL on the same LVS short,
                        21 of 21 after both were continued   115 of 116 figures equal
                        from the ECO fix stage
+Runs 34 and 35         21 of 21 equal                       both PASS, 115 of 116 figures
+                                                            equal
 =====================  ===================================  ===================================
 
 Runs 27 and 28 rebuilt the default flow and the leaf variant of f053f3a
@@ -90,13 +92,17 @@ those of runs 21 and 25, from the netlist to the repaired tree
 the same for release 1.0's tree as a flow variant (37e4d60) and for the
 landed default (3f283f7), and gave run 21's databases
 (runs/repeat_r21_r31.txt, runs/repeat_r21_r32.txt). Runs 29 and 30 are
-compared in runs/repeat_r29_r30_first.txt and runs/repeat_r29_r30.txt.
+compared in runs/repeat_r29_r30_first.txt and runs/repeat_r29_r30.txt,
+runs 34 and 35 in runs/repeat_r34_r35.txt. Run 34 equals run 29 up to the
+global route, the last stage before the router's cut margin
+(runs/repeat_r29_r34.txt).
 The tree-stage databases of the gated subtrees were also the same at four
 threads (the trials of runs/clock_tree.rst, section 8.2) as at eight (runs
 29 and 30).
 
 The one sign-off figure that differs is rtl_simulation_s, the bench's run
-time (36.2 against 37.1 s, 32.5 against 31.5 s, and 33.9 against 37.1 s). The runs/signoff.csv
+time (36.2 against 37.1 s, 32.5 against 31.5 s, 33.9 against 37.1 s, and
+35.1 against 36.1 s). The runs/signoff.csv
 that each pair's --record wrote are equal byte for byte. Each pair ran side
 by side on 15 cores, so two runs of eight threads shared the machine with
 each other and with other work, and the results still matched.
