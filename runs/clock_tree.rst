@@ -270,6 +270,19 @@ of these sparse sinks, and both settings gave the same databases as E. E is the 
 of 37e4d60 and of 20c1368, which only merged the two copies of the gate
 placement (the same tree-stage databases, by checksum).
 
+Trial H, on run 34's placement after release 1.1 was signed off, gave the
+tree builder's sg13g2_buf_8 a sg13g2_buf_16 in its place wherever it drove
+a clock pin over 0.12 ns at slow, ahead of the pin buffers. Five drivers
+were upsized and 9 gates still got a pin buffer instead of 16. At the tree
+stage (the control run at four threads gave run 34's tree database to the
+byte) the spread at slow went from 0.410 to 0.406 ns and setup at slow
+from +0.138 to +0.078 ns, so the pin buffers are not the main part of the
+final miss. On the routed layout (run 34) the earliest register arrives
+0.091 ns before and the latest 0.118 ns after the tree stage's estimate
+(3.033 against 3.124 ns, 3.652 against 3.534 ns), and no step rebalances
+the tree after routing. H's change was tried in a scratch copy of the flow
+and is not in the repository.
+
 8.3 Build
 ---------
 
