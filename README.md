@@ -143,9 +143,11 @@ exactly. Release 1.0 is run 20 (603fe5b). A figure that another run or check mad
 - With the gated subtrees the BIST run draws more than the burst, so bist-power's total-power rule is unmet
   (55.42 against 53.52 mW, printed OPEN on the `tb/pending` row `bist_total_power`), though IR drop and
   current density under BIST pass. The burst is then no longer the peak case that the grid is judged at.
-- In the gated subtrees, 16 clock gates whose clock pins reached 0.147 to 0.190 ns of slew at slow got a
-  pin buffer each at the tree stage, which makes their subtrees the latest; the tree builder's last-level
-  nets reach up to 412 um with eight gate pins, and its cluster settings did not change them. 26 register
+- The gated subtrees spread the registers by 0.410 ns at the tree stage and by 0.619 ns on the routed
+  layout, where the earliest register arrives 0.091 ns earlier and the latest 0.118 ns later than the tree
+  stage's estimate; no step rebalances the tree after routing. At the tree stage 16 clock gates whose clock
+  pins reached 0.147 to 0.190 ns of slew at slow got a pin buffer each; upsizing their drivers first (trial
+  H, not landed) left 9 and changed the spread by 0.004 ns (`runs/clock_tree.rst`, section 8.2). 26 register
   clock pins exceed the flow's own 0.12 ns at slow (sign-off's typical limit of 150 ps holds at 77.6 ps).
 - Release 1.0's tree, now a variant, keeps the SRAMs' A_BIST_CLK pins on the register tree, unlike A_CLK
   (review case C1): the macros' views time A_DOUT from A_CLK only, so sign-off reads BIST reads with A_CLK's
