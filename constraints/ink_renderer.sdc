@@ -102,9 +102,10 @@ set_false_path -hold -from $reset_ports
 # Clock domain crossings
 # ============================================================================
 
-# The pen FIFO passes Gray pointers and synchronized resets through ink_sync
-# and words that are stable while read. Each crossing is bounded to the core
-# period, the shorter side, and has no hold check.
+# The pen FIFO passes Gray pointers and synchronized resets through ink_sync.
+# Its words are loaded by the decoder only when it takes them, behind the
+# synchronized write pointer, so they are stable when sampled. Each crossing
+# is bounded to the core period, the shorter side, and has no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks pen_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks pen_clk] -to [get_clocks core_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pen_clk]

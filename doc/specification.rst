@@ -100,7 +100,10 @@ fast view is fast_1p32V_m55C, timed with the cells' fast_1p32V_m40C.
 
 Signals cross between domains only at three places, each through ink_sync:
 the pen FIFO (Gray pointers and the two cross resets), the TAP's BIST request
-and acknowledge, and the status words read through the TAP.
+and acknowledge, and the status words read through the TAP. The FIFO's words
+cross without synchronizers. The packet decoder loads a word only in the
+cycle in which it takes it, behind the synchronized write pointer, so the
+entry is stable when it is sampled.
 
 2.2 Resets
 ----------
@@ -563,8 +566,15 @@ When a snooped merge write raises the coverage of a buffered pixel at
 p >= 2, the scan engine sets that pixel's d and writes it back with the
 group's defer write. The p compared is the value after any visit in the same
 cycle. Without this rule a rise read by the merge at p = 1 just after the
-visit that drove phase 1 is lost (counterexample C2 in section 5.7). Section
-6.5 gives the scan engine's side of these rules.
+visit that drove phase 1 is lost (counterexample C2 in section 5.7).
+
+A merge write that lands before the slice's phase write-back has read the
+phase from before the visit. After a visit at p = 15 the merge therefore
+reads 15 and sets d, where the visit has ended the pixel (a rise must start
+it) or restarted it (a rise changes nothing). For such a rise (F3) the slice
+starts a pixel whose buffered p is 0, and the scan engine clears the pixel's
+d in both cases. Either order of the rise and the visit then leaves p = 1
+and d = 0. Section 6.5 gives the scan engine's side of these rules.
 
 5.5 Window clear
 ----------------
@@ -685,7 +695,13 @@ pixel. The pipeline model leaves out the following:
   word common to four words, so its grant wait is not the real figure,
 - raster timing (the scan accesses are free) and more than one queued word,
 - window clear, suspend, window enable, BIST, reset, table contents and base
-  levels.
+  levels,
+- F3 and the restart on a late F1 request (sections 5.4 and 6.5), and its
+  Settle property does not tell a start one frame late from one in time.
+
+Where an F1 set and a visit's clear meet on one d at one edge, the model
+lets the visit win and the RTL lets F1 win (section 6.5). F1 winning can
+only add a restart after a rise that followed phase 1.
 
 6 Scan engine
 =============
@@ -840,22 +856,25 @@ judged at the load. The request is registered in the response, set in the
 engine's buffer one edge later, and wins over a visit's change of the same
 bit at the same edge.
 
+The slice marks each pixel of the held word that a visit finds at p = 15.
+F3 acts on a rise shown on wb at a marked pixel, or at one visited at p = 15
+in the same cycle. The slice writes p = 1 into its buffer where the phase
+after this cycle's visit is 0, and sends a clear request (defer_clear) for
+the pixel. The clear is registered in the response and applied in the
+engine's buffer one edge later as a change of the engine's own, so a later
+merge defer write does not replace it. A set and a clear never meet on one
+bit.
+
 A visit reads d in cycle 0, with the defer_wb of that cycle forwarded, and
 applies its change at edge n+3 as an operation on the buffered bit. It
 clears d when it drives phase 1 and when it consumes the d it saw at p = 0 or
 p = 15, and sets d when k != 00 and 2 <= p <= 14. A defer_wb landing in
 between replaces the bit only if the visit does not change it.
 
-The RTL departs from the pipeline model in two places, and neither loses or
-adds a waveform:
-
-- An F1 set from a rise that lands at the visit edge itself reaches the
-  engine after the d read, so the visit sees the memory value. At p = 15
-  this ends the pixel (or restarts it by k), and the F1 set starts it one
-  frame later or is cleared by F2 at the restart's phase 1.
-- When an F1 set and a visit clear meet on one d at one edge, F1 wins, while
-  the model lets the visit win. F1 winning can only add a restart after a
-  rise that followed phase 1, which is what F1 is for.
+An F1 request made in cycle 0 reaches the engine's buffer after that read.
+The slice therefore also restarts a pixel that it visits at p = 15 on its own
+registered F1 request of the cycle before, and sends a clear request for it,
+since the visit consumes that d.
 
 6.6 Enable, disable and suspend
 -------------------------------

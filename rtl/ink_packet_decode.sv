@@ -68,13 +68,15 @@ module ink_packet_decode (
   // ==========================================================================
 
   // Only one packet is held at a time, so a register write or command is
-  // never presented before the sample ahead of it has been accepted
+  // never presented before the sample ahead of it has been accepted. The
+  // fields load only at the take, since the FIFO's read port is stable only
+  // behind the synchronized write pointer.
   logic [31:0] word;
   logic [9:0]  pressure;
   logic [7:0]  address;
 
   always_ff @(posedge clk) begin
-    if (in_ready) begin
+    if (take) begin
       word     <= in_data[31:0];
       pressure <= in_data[41:32];
       address  <= in_data[55:48];

@@ -365,6 +365,7 @@ module ink_scan_engine
   logic [63:0] visit_mask;
   logic [63:0] visit_value;
   logic [63:0] report        [2];
+  logic [63:0] report_clear  [2];
   logic [1:0]  preload;
   logic [1:0]  load;
   logic [1:0]  writing;
@@ -389,10 +390,10 @@ module ink_scan_engine
     assign visit_value[2*j +: 2] = new_defer;
   end
 
-  logic [BANKS-1:0] defer_set_any;
+  logic [BANKS-1:0] defer_request_any;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_set_any
-    assign defer_set_any[bank] = |slice_rsp[bank].defer_set;
+    assign defer_request_any[bank] = |{slice_rsp[bank].defer_set, slice_rsp[bank].defer_clear};
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_buffer
@@ -434,9 +435,10 @@ module ink_scan_engine
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_report
       logic report_this;
 
-      assign report_this              = defer_held[k] & (slice_rsp[bank].group == 1'(k));
-      assign report_any[bank]         = report_this & defer_set_any[bank];
-      assign report[k][16*bank +: 16] = report_this ? slice_rsp[bank].defer_set : '0;
+      assign report_this                    = defer_held[k] & (slice_rsp[bank].group == 1'(k));
+      assign report_any[bank]               = report_this & defer_request_any[bank];
+      assign report[k][16*bank +: 16]       = report_this ? slice_rsp[bank].defer_set : '0;
+      assign report_clear[k][16*bank +: 16] = report_this ? slice_rsp[bank].defer_clear : '0;
     end
 
     assign visit_this = defer_held[k] & (s2_position[5] == 1'(k));
@@ -476,7 +478,8 @@ module ink_scan_engine
       if (load[k]) begin
         word_stored <= (defer_view[k] & keep) | (defer_rdata & ~keep);
       end else begin
-        word_stored <= (defer_view[k] & ~visit_here) | (visit_value & visit_here) | report[k];
+        word_stored <= ((defer_view[k] & ~visit_here) | (visit_value & visit_here) | report[k])
+                     & ~report_clear[k];
       end
     end
 
@@ -491,7 +494,7 @@ module ink_scan_engine
         if (fetch_here | load[k]) begin
           defer_changed[k] <= '0;
         end else begin
-          defer_changed[k] <= defer_changed[k] | visit_here | report[k];
+          defer_changed[k] <= defer_changed[k] | visit_here | report[k] | report_clear[k];
         end
 
         if (fetch_here) begin

@@ -30,13 +30,15 @@ package ink_scan_pkg;
   // ==========================================================================
 
   // cov and phase of the pair visited one cycle earlier, pixel 0 in [3:0].
-  // defer_set asks for d = 1 on pixels of the held word, whose defer bits
-  // are in the engine's defer buffer selected by group.
+  // defer_set and defer_clear ask for d = 1 and d = 0 on pixels of the held
+  // word, whose defer bits are in the engine's defer buffer selected by
+  // group.
   typedef struct packed {
     logic [7:0]  cov;
     logic [7:0]  phase;
     logic        group;
     logic [15:0] defer_set;
+    logic [15:0] defer_clear;
   } slice_rsp_t;
 
 endpackage

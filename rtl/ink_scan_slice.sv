@@ -137,10 +137,13 @@ module ink_scan_slice
   logic [63:0] phase_word;
   logic [15:0] changed;
   logic [15:0] visit_nibble;
+  logic [15:0] rsp_defer_set;
   logic [3:0]  seen_cov   [2];
   logic [3:0]  seen_phase [2];
   logic [3:0]  next_phase [2];
   logic [1:0]  phase_change;
+  logic [1:0]  phase_last;
+  logic [1:0]  late_set;
 
   for (genvar k = 0; k < 2; k++) begin : g_pixel
     logic idle;
@@ -151,10 +154,14 @@ module ink_scan_slice
     assign seen_cov[k]   = cov_word[{cmd.pair, 1'(k), 2'b00} +: 4];
     assign seen_phase[k] = phase_word[{cmd.pair, 1'(k), 2'b00} +: 4];
 
+    // An F1 request of the cycle before reaches the engine after its d read,
+    // so a visit at phase 15 takes it as d.
+    assign late_set[k] = rsp_defer_set[{cmd.pair, 1'(k)}];
+
     assign idle    = seen_phase[k] == 4'd0;
     assign last    = seen_phase[k] == 4'd15;
     assign start   = cmd.defer[k] | (cmd.coded[k] & (seen_cov[k] != 4'd0));
-    assign restart = cmd.defer[k] | cmd.coded[k];
+    assign restart = cmd.defer[k] | cmd.coded[k] | late_set[k];
 
     always_comb begin
       if (idle) begin
@@ -167,6 +174,7 @@ module ink_scan_slice
     end
 
     assign phase_change[k] = ~idle | start;
+    assign phase_last[k]   = last;
   end
 
   for (genvar i = 0; i < 16; i++) begin : g_decode
@@ -181,17 +189,25 @@ module ink_scan_slice
   // the load keeps them instead of the older read data.
   logic [15:0] cov_override;
   logic [15:0] phase_override;
+  logic [15:0] ended;
+  logic [15:0] visit_last;
+  logic [15:0] late_start;
+
+  assign visit_last = visit_nibble & {8{phase_last}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       changed        <= '0;
+      ended          <= '0;
       cov_override   <= '0;
       phase_override <= '0;
     end else begin
       if (fetch_here) begin
         changed <= '0;
+        ended   <= '0;
       end else begin
         changed <= changed | (visit_nibble & {8{phase_change}});
+        ended   <= ended | visit_last;
       end
 
       cov_override   <= preload ? cov_hit : '0;
@@ -214,7 +230,7 @@ module ink_scan_slice
     assign cov_load    = cov_hit[i] | (load & ~cov_override[i]);
     assign phase_visit = visit_nibble[i] & phase_change[i % 2];
     assign phase_snoop = phase_hit[i] & ~changed[i];
-    assign phase_load  = phase_visit | phase_snoop | (load & ~phase_override[i]);
+    assign phase_load  = late_start[i] | phase_visit | phase_snoop | (load & ~phase_override[i]);
 
     ink_clock_gate u_cov_gate (
       .clk         (clk),
@@ -239,7 +255,9 @@ module ink_scan_slice
     end
 
     always_ff @(posedge phase_clk) begin
-      if (phase_visit) begin
+      if (late_start[i]) begin
+        phase_stored <= 4'd1;
+      end else if (phase_visit) begin
         phase_stored <= next_phase[i % 2];
       end else if (phase_snoop) begin
         phase_stored <= wb.phase[4*i +: 4];
@@ -260,6 +278,7 @@ module ink_scan_slice
   // it is the loaded one, so a rise preloaded at t+5 is judged in t+6.
   // A visit leaves phase 2 or more exactly when it finds phase 1 to 14.
   logic [15:0] defer_set;
+  logic [15:0] defer_clear;
   logic [1:0]  next_advanced;
 
   for (genvar k = 0; k < 2; k++) begin : g_advanced
@@ -283,6 +302,21 @@ module ink_scan_slice
     assign defer_set[i]     = rise & after_advanced;
   end
 
+  // Until the write-back lands, a merge reads phase 15 for a pixel whose
+  // phase-15 visit has passed, and sets d where it should start the pixel or
+  // do nothing. The slice then starts a pixel that the visit ended, and the
+  // engine clears d, also where a visit at phase 15 took a late F1 as d.
+  for (genvar i = 0; i < 16; i++) begin : g_late
+    logic stale;
+    logic after_idle;
+
+    assign stale          = cov_hit[i] & held & (ended[i] | visit_last[i]);
+    assign after_idle     = visit_nibble[i] ? (next_phase[i % 2] == 4'd0)
+                                            : (phase_word[4*i +: 4] == 4'd0);
+    assign late_start[i]  = stale & after_idle;
+    assign defer_clear[i] = stale | (visit_last[i] & late_set[i % 2]);
+  end
+
   // ==========================================================================
   // Response and bank request
   // ==========================================================================
@@ -290,7 +324,7 @@ module ink_scan_slice
   logic [7:0]  rsp_cov;
   logic [7:0]  rsp_phase;
   logic        rsp_group;
-  logic [15:0] rsp_defer_set;
+  logic [15:0] rsp_defer_clear;
 
   always_ff @(posedge clk) begin
     rsp_cov   <= {seen_cov[1], seen_cov[0]};
@@ -299,26 +333,31 @@ module ink_scan_slice
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rsp_group     <= 1'b0;
-      rsp_defer_set <= '0;
+      rsp_group       <= 1'b0;
+      rsp_defer_set   <= '0;
+      rsp_defer_clear <= '0;
     end else begin
-      rsp_group     <= address[0];
-      rsp_defer_set <= defer_set;
+      rsp_group       <= address[0];
+      rsp_defer_set   <= defer_set;
+      rsp_defer_clear <= defer_clear;
     end
   end
 
-  assign rsp.cov       = rsp_cov;
-  assign rsp.phase     = rsp_phase;
-  assign rsp.group     = rsp_group;
-  assign rsp.defer_set = rsp_defer_set;
+  assign rsp.cov         = rsp_cov;
+  assign rsp.phase       = rsp_phase;
+  assign rsp.group       = rsp_group;
+  assign rsp.defer_set   = rsp_defer_set;
+  assign rsp.defer_clear = rsp_defer_clear;
 
   assign req.valid = access[3];
   assign req.write = access_write;
   assign req.addr  = address;
-  assign req.din   = phase_word;
 
-  for (genvar i = 0; i < 16; i++) begin : g_mask
-    assign req.bm[4*i +: 4] = {4{changed[i]}};
+  // A late start in the request cycle itself reaches the buffer only after
+  // the request, so it is merged into the write data.
+  for (genvar i = 0; i < 16; i++) begin : g_request
+    assign req.din[4*i +: 4] = late_start[i] ? 4'd1 : phase_word[4*i +: 4];
+    assign req.bm[4*i +: 4]  = {4{changed[i]}};
   end
 
   // ==========================================================================

@@ -92,7 +92,7 @@ reason = "status bits, Gray pointers and the four-phase BIST handshake"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_pen_fifo.entry"]
-reason = "FIFO words read only behind the synchronized write pointer"
+reason = "the decoder loads a FIFO word only when it takes it, behind the synchronized write pointer"
 
 # ============================================================================
 # Decks
