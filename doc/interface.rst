@@ -62,7 +62,8 @@ window pixels that the ink path overrides. Pairs with pix_valid low pass
 through unchanged and are not counted in the raster.
 
 The raster position is counted from the pairs with pix_valid high. The pair
-with pix_sof is panel pixels (0, 0) and (1, 0). Each pix_sol starts a new
+with pix_sof is panel pixels (0, 0) and (1, 0). pix_sol may have either value
+on the pix_sof pair and is ignored there. Each pix_sol starts a new
 line at x = 0, and each further valid pair advances x by two. Panel pixel (X,
 Y) is window pixel (X - x0, Y - y0) when x0 <= X < x0 + 256 and y0 <= Y < y0 +
 128, with (x0, y0) the current origin. x0 is even, so both pixels of a pair
@@ -94,10 +95,10 @@ Window pixels are visited only while the scan engine is armed. It is armed
 at a valid pix_sof pair with window_enable set and no window clear running,
 and disarmed when the window is disabled or a clear starts. The origin is
 latched at each valid pix_sof pair. A window line is visited only when at
-least seven cycles pass between the last window pair of the line before and
-its first window pair. For the first window line the gap is counted from the
-pix_sof pair and must be at least eight cycles. Blanking cycles and pairs
-outside the window both count. A line with a shorter gap drives pix_code and
+least seven cycles pass between the last window pair of the line (or frame)
+before and its first window pair. In the frame in which the engine is armed,
+the first window line's gap is counted from the pix_sof pair. Blanking cycles
+and pairs outside the window both count. A line with a shorter gap drives pix_code and
 its pixels keep their state.
 
 3 Pen stream
@@ -142,7 +143,8 @@ a zero-length capsule.
 
 A register write carries the register address in [55:48] and the data in
 [31:0]. A command carries its opcode in [3:0]. Opcode 0x1 is a window clear,
-and any other opcode is dropped and flags bad_packet.
+and any other opcode is dropped and flags bad_packet. Their other bits, and
+data bits outside a register's fields, are ignored.
 
 A register write or command is not performed before every earlier sample
 has left ink_filter, and the filter uses the configuration as it stands when
@@ -170,7 +172,8 @@ Address      Name          Bits                          Reset        Meaning
                                                                       next window clear
 0x02         PANEL_SIZE    [11:0] width, [27:16] height  1872, 1404   used only for the origin check
 0x03         WAVE_ADDR     [7:0]                         0            next waveform table address, restarts the
-                                                                      table-write count
+                                                                      table-write count, as core reset and a BIST
+                                                                      run do
 0x04         WAVE_DATA     [31:0]                                     writes both table copies at WAVE_ADDR, then
                                                                       WAVE_ADDR increments and wraps
 0x05         STATUS_CLEAR  [7:5]                                      a 1 clears the matching sticky flag of
@@ -206,8 +209,10 @@ Bit      Name              Meaning
 0        window_enable     window is enabled
 1        table_valid       waveform table written in full since reset or BIST
 2        window_valid      window cleared since reset or BIST
-3        clear_busy        window clear requested and not yet done
-4        pipe_idle         filter, setup, span walk, merges and bank control idle
+3        clear_busy        window clear started and not yet done (a clear waiting
+                           for the ink pipeline or a BIST run reads 0)
+4        pipe_idle         filter, setup, span walk, merges and bank control
+                           idle, 0 while a window clear writes the banks
 5        origin_refused    a WIN_ORIGIN write was refused
 6        enable_refused    a window enable was refused
 7        bad_packet        a packet was dropped (kind 11, unknown opcode or address)
@@ -254,7 +259,7 @@ all others      BYPASS        1      captures 0
 
 An Update-DR of MBIST_CTRL with bit 0 set clears abort and raises a request
 to core_clk, unless a previous handshake is still in flight, in which case
-it is dropped. pending is 1 from the request until its acknowledge has
+the request is dropped and abort is still cleared. pending is 1 from the request until its acknowledge has
 returned to 0. The core accepts the request if BIST is allowed (window
 disabled, ink pipeline idle, no window clear or table write in progress) and
 no run is busy, and otherwise refuses it.
@@ -309,7 +314,9 @@ Waveform table write and lookups      The write takes a cycle in which no visite
 Window clear and strokes              The clear starts after all earlier samples have been drawn, and later
                                       packets wait until it is done. The next contact sample starts a new
                                       stroke. From the clear's start until the first pix_sof after its end, all
-                                      pixels drive pix_code. Running waveforms are abandoned.
+                                      pixels drive pix_code. Running waveforms are abandoned. A clear erases the
+                                      ink window's memories, not the panel. To remove the ink, the display
+                                      pipeline must redraw the window's pixels.
 Origin write                          Checked at the write. An accepted origin is applied when the next window
                                       clear starts. Strokes use the old origin until then, and the raster from
                                       the first pix_sof after that.

@@ -280,11 +280,31 @@ residual angle w = z15, and runs fifteen iterations:
 
    w <= 0:  x' = x + (y >> i),  y' = y - (x >> i),  w' = w + A_i
 
-The direction is ux = (f x15 G) >> 20 and uy = (f y15 G) >> 20. The six fraction
-bits beyond the reference's lower the direction error from 3.3e-4 to 2.0e-4.
-A direction error moves a pixel's computed distance by up to 2e-4 times its
-distance from P0, about 1.2 px at the far end of a 5,800 px jump within one
-stroke.
+The direction is ux = (f x15 G) >> 20 and uy = (f y15 G) >> 20.
+
+The direction error e, the length of (ux, uy) / 2^14 minus the unit vector
+along (dx, dy), moves a pixel's projections t and s by at most e times the
+pixel's distance from P0. Every vector with dx and dy from -65,535 to 65,535
+(1/16 px) was run through this integer algorithm by model/direction_error.c,
+whose ux and uy equal the model's on the 200,000 vectors that
+model/direction_error.py compares. The worst figures for each band of
+capsule length L are given below, the distance error for a pixel at
+distance L from P0.
+
+=================  =====================  ============================
+Length L (px)      Worst direction error  Worst distance error (px)
+=================  =====================  ============================
+up to 4            7.7e-2                 0.014
+4 to 16            3.7e-3                 0.019
+16 to 64           1.25e-3                0.028
+64 to 256          4.3e-4                 0.068
+256 to 1,024       2.7e-4                 0.237
+1,024 to 4,096     2.3e-4                 0.912
+4,096 to 5,793     2.2e-4                 1.271
+=================  =====================  ============================
+
+The largest jump within one stroke, 5,793 px across the coordinate range,
+therefore places a pixel at its far end up to 1.27 px off.
 
 For a window pixel (px, py), a = (16 px + 8 - wx0, 16 py + 8 - wy0) in 1/16 px,
 t = (ax ux + ay uy) >> 4 and s = (ax uy - ay ux) >> 4. Setup computes t and s
@@ -459,7 +479,7 @@ The memories hold nothing useful after power-up, after a core reset (an
 address or enable register that clears near an SRAM clock edge can corrupt a
 stored word) and after BIST. Two flags guard them. table_valid is set by a
 WAVE_DATA write to address 255 that is the 256th WAVE_DATA write since the
-last WAVE_ADDR write. window_valid is set when a window clear completes. Both
+last WAVE_ADDR write, core reset or BIST run. window_valid is set when a window clear completes. Both
 are cleared by core reset and while BIST runs, and window_enable is forced
 to 0 by the same events. An enable is refused unless both flags are set.
 
