@@ -3,6 +3,7 @@
 # gen_cases.py : testbench packet and coverage files from the model
 # ============================================================================
 
+import copy
 import random
 import sys
 from pathlib import Path
@@ -195,6 +196,16 @@ def table_e():
     other entry is no drive. The panel level means nothing with this table.
     """
     return [(3 if (address & 0xF) < 8 else 2) << 2 for address in range(256)]
+
+
+def table_f():
+    """Table E with an entry 15 that shows the target it was looked up with.
+
+    Entry 15 is a lighten from target 8 up and no drive below, so the code of
+    a phase-15 visit tells whether the lookup saw a rise across target 8.
+    """
+    return [word | ((1 if (address & 0xF) >= 8 else 0) << 30)
+            for address, word in enumerate(table_e())]
 
 
 # ============================================================================
@@ -606,6 +617,55 @@ def protocol():
     return case
 
 
+# Rows of the sweep, every other row so that a second line raises only its
+# own row from 7 to 15 and its neighbours from 0 to 7
+SWEEP_ROWS = tuple(range(0, VISIBLE_ROWS, 2))
+
+
+def protocol_sweep(protocol_case):
+    """A rise from 7 to 15 swept across the visits at phase 15.
+
+    The bench loads this case once the protocol case has settled, so it starts
+    from that case's model and last picture, and the clear's coverage changes
+    remove that case's ink. Table F replaces table E. The lines are those of
+    the protocol case, and the bench times them.
+    """
+    case = Case("protocol_sweep", STANDARD)
+    case.model = copy.deepcopy(protocol_case.model)
+    case.picture = dict(protocol_case.picture)
+    case.table(table_f())
+    case.clear()
+    case.end()
+    assert not case.picture
+
+    # First lines, coverage 7 on their row only
+    for row in SWEEP_ROWS:
+        case.stroke([(x, row + 0.5, 0) for x in PROTOCOL_LINE])
+        assert all(case.model.coverage[row, x] == 7 for x in range(0, 251))
+        case.end()
+    first = case.model.coverage.copy()
+    assert set(zip(*first.nonzero())) <= {(row, x) for row in SWEEP_ROWS for x in range(256)}
+
+    # Second lines: coverage 15 on their row, and the neighbours rise once
+    for row in SWEEP_ROWS:
+        before = case.model.coverage.copy()
+        for x in PROTOCOL_LINE:
+            case.window_sample(x, row + 0.5, 1023)
+        case.lift()
+        for wy, wx in zip(*(case.model.coverage != before).nonzero()):
+            old, new = int(before[wy, wx]), int(case.model.coverage[wy, wx])
+            if wy in SWEEP_ROWS:
+                assert wy == row and (old, new) in ((7, 15), (0, new)), \
+                    f"rise at ({wx}, {wy}): {old} to {new}"
+            else:
+                assert old == 0, f"second rise at ({wx}, {wy}): {old} to {new}"
+        assert all(case.model.coverage[row, x] == 15 for x in range(0, 251))
+        case.end()
+
+    case.params += [len(SWEEP_ROWS)] + list(SWEEP_ROWS)
+    return case
+
+
 # ============================================================================
 # Output
 # ============================================================================
@@ -622,13 +682,17 @@ def main():
     write_table("table_a.hex", rail_first_table())
     write_table("table_b.hex", table_b())
     write_table("table_e.hex", table_e())
+    write_table("table_f.hex", table_f())
+    built = {}
     for build in (workload, strokes, collisions, base, clear, table, core_reset,
-                  pen_reset, resets, tap, bist, protocol):
+                  pen_reset, resets, tap, bist, protocol,
+                  lambda: protocol_sweep(built["protocol"])):
         case = build()
         case.write()
+        built[case.name] = case
         changes = sum(len(c) for c in case.changes)
         packets = sum(len(s) for s in case.segments)
-        print(f"{case.name:11s} {len(case.segments):3d} segments {packets:5d} packets "
+        print(f"{case.name:14s} {len(case.segments):3d} segments {packets:5d} packets "
               f"{changes:6d} coverage changes")
     return 0
 
