@@ -374,7 +374,9 @@ module ink_merge
   // Write-back snoop and defer bits
   // ==========================================================================
 
-  assign wb.valid    = write_cycle & any_rise;
+  // wb is valid in every write cycle and its masks name the pixels that
+  // change, so the rise OR stays off the slices' snoop paths
+  assign wb.valid    = write_cycle;
   assign wb.addr     = addr_q;
   assign wb.cov      = lane_word;
   assign wb.cov_bm   = rise_mask;

@@ -142,8 +142,6 @@ module ink_scan_slice
   logic [3:0]  seen_phase [2];
   logic [3:0]  next_phase [2];
   logic [1:0]  phase_change;
-  logic [1:0]  phase_last;
-  logic [1:0]  late_set;
 
   for (genvar k = 0; k < 2; k++) begin : g_pixel
     logic idle;
@@ -154,14 +152,10 @@ module ink_scan_slice
     assign seen_cov[k]   = cov_word[{cmd.pair, 1'(k), 2'b00} +: 4];
     assign seen_phase[k] = phase_word[{cmd.pair, 1'(k), 2'b00} +: 4];
 
-    // An F1 request of the cycle before reaches the engine after its d read,
-    // so a visit at phase 15 takes it as d.
-    assign late_set[k] = rsp_defer_set[{cmd.pair, 1'(k)}];
-
     assign idle    = seen_phase[k] == 4'd0;
     assign last    = seen_phase[k] == 4'd15;
     assign start   = cmd.defer[k] | (cmd.coded[k] & (seen_cov[k] != 4'd0));
-    assign restart = cmd.defer[k] | cmd.coded[k] | late_set[k];
+    assign restart = cmd.defer[k] | cmd.coded[k];
 
     always_comb begin
       if (idle) begin
@@ -174,7 +168,6 @@ module ink_scan_slice
     end
 
     assign phase_change[k] = ~idle | start;
-    assign phase_last[k]   = last;
   end
 
   for (genvar i = 0; i < 16; i++) begin : g_decode
@@ -191,9 +184,11 @@ module ink_scan_slice
   logic [15:0] phase_override;
   logic [15:0] ended;
   logic [15:0] visit_last;
-  logic [15:0] late_start;
+  logic [15:0] phase_one;
 
-  assign visit_last = visit_nibble & {8{phase_last}};
+  for (genvar i = 0; i < 16; i++) begin : g_last
+    assign visit_last[i] = visit_nibble[i] & (phase_word[4*i +: 4] == 4'd15);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -230,7 +225,7 @@ module ink_scan_slice
     assign cov_load    = cov_hit[i] | (load & ~cov_override[i]);
     assign phase_visit = visit_nibble[i] & phase_change[i % 2];
     assign phase_snoop = phase_hit[i] & ~changed[i];
-    assign phase_load  = late_start[i] | phase_visit | phase_snoop | (load & ~phase_override[i]);
+    assign phase_load  = phase_one[i] | phase_visit | phase_snoop | (load & ~phase_override[i]);
 
     ink_clock_gate u_cov_gate (
       .clk         (clk),
@@ -255,7 +250,7 @@ module ink_scan_slice
     end
 
     always_ff @(posedge phase_clk) begin
-      if (late_start[i]) begin
+      if (phase_one[i]) begin
         phase_stored <= 4'd1;
       end else if (phase_visit) begin
         phase_stored <= next_phase[i % 2];
@@ -305,16 +300,24 @@ module ink_scan_slice
   // Until the write-back lands, a merge reads phase 15 for a pixel whose
   // phase-15 visit has passed, and sets d where it should start the pixel or
   // do nothing. The slice then starts a pixel that the visit ended, and the
-  // engine clears d, also where a visit at phase 15 took a late F1 as d.
+  // engine clears d. An F1 request of the cycle before a visit reaches the
+  // engine after its d read, so a visit at phase 15 also restarts on it and
+  // clears it. The terms are formed per nibble, off the visit's pair mux.
   for (genvar i = 0; i < 16; i++) begin : g_late
-    logic stale;
-    logic after_idle;
+    logic ended_idle;
+    logic visit_ends;
+    logic late_restart;
+    logic start_ready;
+    logic clear_ready;
 
-    assign stale          = cov_hit[i] & held & (ended[i] | visit_last[i]);
-    assign after_idle     = visit_nibble[i] ? (next_phase[i % 2] == 4'd0)
-                                            : (phase_word[4*i +: 4] == 4'd0);
-    assign late_start[i]  = stale & after_idle;
-    assign defer_clear[i] = stale | (visit_last[i] & late_set[i % 2]);
+    assign ended_idle   = ended[i] & (phase_word[4*i +: 4] == 4'd0);
+    assign visit_ends   = visit_last[i] & ~cmd.defer[i % 2] & ~cmd.coded[i % 2];
+    assign late_restart = visit_last[i] & rsp_defer_set[i];
+    assign start_ready  = held & (ended_idle | visit_ends);
+    assign clear_ready  = held & (ended[i] | visit_last[i]);
+
+    assign phase_one[i]   = (cov_hit[i] & start_ready) | late_restart;
+    assign defer_clear[i] = (cov_hit[i] & clear_ready) | late_restart;
   end
 
   // ==========================================================================
@@ -356,7 +359,7 @@ module ink_scan_slice
   // A late start in the request cycle itself reaches the buffer only after
   // the request, so it is merged into the write data.
   for (genvar i = 0; i < 16; i++) begin : g_request
-    assign req.din[4*i +: 4] = late_start[i] ? 4'd1 : phase_word[4*i +: 4];
+    assign req.din[4*i +: 4] = phase_one[i] ? 4'd1 : phase_word[4*i +: 4];
     assign req.bm[4*i +: 4]  = {4{changed[i]}};
   end
 

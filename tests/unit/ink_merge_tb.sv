@@ -437,9 +437,9 @@ module ink_merge_tb;
     end
 
     // Snoop outputs of this cycle
-    if (slice_wb[b].valid != (rise != '0)) begin
-      fail($sformatf("wb valid %b of pair %0d, expected %b", slice_wb[b].valid, b, rise != '0));
-    end else if (slice_wb[b].valid) begin
+    if (!slice_wb[b].valid) begin
+      fail($sformatf("wb of pair %0d not valid in its write cycle", b));
+    end else begin
       if (slice_wb[b].addr != addr || slice_wb[b].cov_bm != rise_mask
           || (slice_wb[b].cov & rise_mask) != (lane & rise_mask)
           || slice_wb[b].phase_bm != start_mask
