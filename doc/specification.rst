@@ -572,8 +572,9 @@ The phase-state and defer banks have two writers, the merge units and the
 scan engine, and each writes only the pixels that it changes. Merge b
 forwards a scan phase write of the same word that lands between its read and
 its write (edge g+3) into its read data. Merge b shows each lane write-back
-on wb during the cycle before the write edge, and ink_bank_ctrl shows each
-defer write (merge, scan and clear) on defer_wb.
+on wb during the cycle before the write edge, with masks of the pixels that
+change (wb is valid in every write cycle, also when none changes), and
+ink_bank_ctrl shows each defer write (merge, scan and clear) on defer_wb.
 
 The scan engine's buffered word is the memory plus its own pending changes.
 It applies each wb and defer_wb whose write edge is later than the read
@@ -849,6 +850,7 @@ Field                           Bits      Meaning
 ==============================  ========  ========================================================================
 cov, phase                      8, 8      c and p of the pair visited in the previous cycle
 defer_set                       16        F1 requests of the previous cycle for the held word
+defer_clear                     16        F3 and late-F1 clear requests of the previous cycle for the held word
 group                           1         address bit 0 of the held word, which selects the defer buffer
 ==============================  ========  ========================================================================
 
@@ -880,7 +882,8 @@ The slice marks each pixel of the held word that a visit finds at p = 15.
 F3 acts on a rise shown on wb at a marked pixel, or at one visited at p = 15
 in the same cycle. The slice writes p = 1 into its buffer where the phase
 after this cycle's visit is 0, and sends a clear request (defer_clear) for
-the pixel. The clear is registered in the response and applied in the
+the pixel. A start in the cycle of the slice's write request (t+3) goes into
+that request's data, since it reaches the buffer only after it. The clear is registered in the response and applied in the
 engine's buffer one edge later as a change of the engine's own, so a later
 merge defer write does not replace it. A set and a clear never meet on one
 bit.

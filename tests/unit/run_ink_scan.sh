@@ -8,7 +8,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/scan/unit}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-tests=${TESTS-"basic coherence display table gap clear enable cut reset"}
+tests=${TESTS-"basic coherence display table gap clear enable cut reset last_phase"}
 seed=${SEED:-1}
 jobs=${JOBS:-4}
 

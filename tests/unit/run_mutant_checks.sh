@@ -57,8 +57,8 @@ run_case() {
 
   # Count the runner's own lines only, because it also prints the tail of a
   # failed test's log, which holds the bench's FAIL line as well
-  passed=$(grep -cE '^PASS [a-z_]+$' "$copy/bench.log")
-  failed=$(grep -cE '^FAIL [a-z_]+$' "$copy/bench.log")
+  passed=$(grep -cE '^PASS [a-z0-9_]+$' "$copy/bench.log")
+  failed=$(grep -cE '^FAIL [a-z0-9_]+$' "$copy/bench.log")
   total=$((passed + failed))
   if [ "$total" -eq 0 ]; then
     printf '%-10s ERROR  no test result in %s, %d s\n' "$name" "$copy/bench.log" "$seconds"

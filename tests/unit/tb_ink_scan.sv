@@ -248,6 +248,7 @@ module tb_ink_scan;
   logic [3:0] sent_p       [256][128];
   bit         pend_d_valid [256][128];
   logic       pend_d       [256][128];
+  int         ended_read   [256][128];
   bit         hist_fresh   [256][128];
   bit         hist_settled [256][128];
   bit         hist_cause   [256][128];
@@ -292,6 +293,7 @@ module tb_ink_scan;
         pend_p_valid[x][y] = 1'b0;
         sent_p_valid[x][y] = 1'b0;
         pend_d_valid[x][y] = 1'b0;
+        ended_read[x][y]   = -1;
         hist_fresh[x][y]   = 1'b0;
         hist_settled[x][y] = 1'b0;
         hist_cause[x][y]   = 1'b0;
@@ -341,13 +343,17 @@ module tb_ink_scan;
   endtask
 
   // Scheduled defer changes by edge: visit changes first, then defer sets
-  int         flip_count [RING];
-  int         flip_x     [RING][8];
-  int         flip_y     [RING][8];
-  logic       flip_value [RING][8];
-  int         set_count  [RING];
-  int         set_x      [RING][64];
-  int         set_y      [RING][64];
+  // and clears
+  int         flip_count  [RING];
+  int         flip_x      [RING][8];
+  int         flip_y      [RING][8];
+  logic       flip_value  [RING][8];
+  int         set_count   [RING];
+  int         set_x       [RING][64];
+  int         set_y       [RING][64];
+  int         clear_count [RING];
+  int         clear_x     [RING][64];
+  int         clear_y     [RING][64];
 
   task automatic schedule_flip(int edge_number, int x, int y, logic value);
     int slot;
@@ -370,6 +376,29 @@ module tb_ink_scan;
     end
   endtask
 
+  task automatic schedule_clear(int edge_number, int x, int y);
+    int slot;
+    slot = edge_number % RING;
+    if (clear_count[slot] < 64) begin
+      clear_x[slot][clear_count[slot]] = x;
+      clear_y[slot][clear_count[slot]] = y;
+      clear_count[slot]++;
+    end else begin
+      fail("defer clear queue overflow in the testbench");
+    end
+  endtask
+
+  function automatic bit set_due(int edge_number, int x, int y);
+    int slot;
+    slot = edge_number % RING;
+    for (int i = 0; i < set_count[slot]; i++) begin
+      if (set_x[slot][i] == x && set_y[slot][i] == y) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Defer changes land in the reference at their edge
   task automatic apply_defer_events(int edge_number);
     int slot;
@@ -382,8 +411,16 @@ module tb_ink_scan;
       pend_d_valid[set_x[slot][i]][set_y[slot][i]] = 1'b1;
       pend_d[set_x[slot][i]][set_y[slot][i]]       = 1'b1;
     end
-    flip_count[slot] = 0;
-    set_count[slot]  = 0;
+    for (int i = 0; i < clear_count[slot]; i++) begin
+      if (set_due(edge_number, clear_x[slot][i], clear_y[slot][i])) begin
+        fail($sformatf("defer set and clear of (%0d,%0d) at one edge", clear_x[slot][i], clear_y[slot][i]));
+      end
+      pend_d_valid[clear_x[slot][i]][clear_y[slot][i]] = 1'b1;
+      pend_d[clear_x[slot][i]][clear_y[slot][i]]       = 1'b0;
+    end
+    flip_count[slot]  = 0;
+    set_count[slot]   = 0;
+    clear_count[slot] = 0;
   endtask
 
   // ==========================================================================
@@ -538,6 +575,11 @@ module tb_ink_scan;
   int seen_preload;         // C6: merge write one edge after the scan read
   int seen_forward;         // C7: scan phase write between merge read and write
   int seen_second_rise;     // C1: second rise at phase 1 before the first visit
+  int seen_stale_start;     // F3: rise after a visit that ended the pixel
+  int seen_request_start;   // F3 start shown in the phase write request cycle
+  int seen_stale_running;   // F3: rise after a visit that restarted the pixel
+  int seen_late_set;        // F1 request of the cycle before a phase-15 visit
+  int seen_late_restart;    // the same, where only that request restarts
 
   // A rise preloaded one edge after the read counts once the word has
   // loaded, which a drop in those two cycles prevents
@@ -570,6 +612,7 @@ module tb_ink_scan;
     int x;
     int y;
     int p;
+    bit stale;
 
     x = (((addr & 3) << 6) | (b << 4) | i);
     y = addr >> 2;
@@ -599,6 +642,23 @@ module tb_ink_scan;
       if (!pend_p_valid[x][y] && !sent_p_valid[x][y] && mem_phase(x, y) == 1) begin
         seen_second_rise++;
       end
+
+      // F3: the merge read phase 15 from before the visit
+      stale = ended_read[x][y] == slice_read_edge[b];
+      if (stale) begin
+        if (p >= 2) begin
+          fail($sformatf("rise on (%0d,%0d) after its phase-15 visit finds phase %0d", x, y, p));
+        end else if (p == 1) begin
+          seen_stale_running++;
+        end else if (pend_p_valid[x][y]) begin
+          seen_stale_start++;
+          pend_p[x][y] = 4'd1;
+        end else begin
+          fail($sformatf("start of (%0d,%0d) lost, its phase write request has gone out", x, y));
+        end
+        schedule_clear(edge_number + 1, x, y);
+      end
+
       if (p >= 2) begin
         seen_defer_set++;
         if (edge_number == slice_read_edge[b] + 1) begin
@@ -934,6 +994,17 @@ module tb_ink_scan;
   int defer_write_bits;
   int defer_sets_seen;
 
+  // A lane rise on wb in this cycle, landing at the next edge
+  function automatic bit rise_shown(int b, int addr, int i);
+    for (int s = 0; s < 8; s++) begin
+      if (rmw_valid[s] && rmw_grant[s] + 3 == cycle && rmw_bank[s] == b && rmw_addr[s] == addr
+          && rmw_cov_bm[s][4*i]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic check_phase_write(int b, int addr, logic [63:0] din, logic [63:0] bm);
     int y;
     y = addr >> 2;
@@ -941,6 +1012,14 @@ module tb_ink_scan;
     for (int i = 0; i < 16; i++) begin
       int x;
       x = ((addr & 3) << 6) | (b << 4) | i;
+
+      // An F3 start shown in the request cycle goes out with this write
+      if (pend_p_valid[x][y] && pend_p[x][y] == 4'd0 && slice_held[b] && slice_addr[b] == addr
+          && ended_read[x][y] == slice_read_edge[b] && rise_shown(b, addr, i)) begin
+        pend_p[x][y] = 4'd1;
+        seen_request_start++;
+      end
+
       if (outcome_only) begin
         // write-back contents not compared
       end else if (bm[4*i +: 4] != (pend_p_valid[x][y] ? 4'hf : 4'h0)) begin
@@ -1301,6 +1380,7 @@ module tb_ink_scan;
         logic [3:0] p_new;
         logic       d_new;
         bit         start;
+        bit         late;
 
         x = pair_x[n % RING] + k;
         y = pair_y[n % RING];
@@ -1318,6 +1398,9 @@ module tb_ink_scan;
         end
         if (!outcome_only && slice_cmd[0].defer[k] != d) begin
           fail($sformatf("visit of (%0d,%0d) with d %0d, memory %0d", x, y, slice_cmd[0].defer[k], d));
+        end
+        if (phase15_on && target_of[x][y] >= 0) begin
+          phase15_watch(x, y, p, d);
         end
         pair_cov[n % RING][k]   = c;
         pair_phase[n % RING][k] = p;
@@ -1337,12 +1420,24 @@ module tb_ink_scan;
           end
         end
 
-        // Visit rules
+        // Visit rules. An F1 request of the cycle before reaches the engine
+        // after its d read, so a visit at phase 15 takes it as d and clears it.
         start = d || (coded && c != 0);
+        late  = p == 15 && set_due(n + 2, x, y);
+        if (p == 15) begin
+          ended_read[x][y] = slice_read_edge[bank_of(x)];
+        end
+        if (late) begin
+          seen_late_set++;
+          if (!(d || coded)) begin
+            seen_late_restart++;
+          end
+          schedule_clear(n + 3, x, y);
+        end
         if (p == 0) begin
           p_new = start ? 4'd1 : 4'd0;
         end else if (p == 15) begin
-          p_new = (d || coded) ? 4'd1 : 4'd0;
+          p_new = (d || coded || late) ? 4'd1 : 4'd0;
         end else begin
           p_new = p + 4'd1;
         end
@@ -1515,6 +1610,236 @@ module tb_ink_scan;
   endtask
 
   // ==========================================================================
+  // Phase-15 landings
+  // ==========================================================================
+
+  // Each target is a pixel pair preloaded at phase 15. Both pixels get one
+  // lane rise, shown on wb at a set offset from the slice's visit cycle V,
+  // and one of them has k != 00 at that visit. R = V + 11 - pair is the
+  // cycle of the word's phase write request at the full pair rate. Every
+  // offset is tried in the last word of a defer group and in another word.
+  localparam int TARGETS = 264;
+
+  bit phase15_on;
+  int target_count;
+  int target_x      [TARGETS];
+  int target_y      [TARGETS];
+  int target_pair   [TARGETS];
+  int target_offset [TARGETS];
+  int target_end    [TARGETS];
+  int target_coded  [TARGETS];
+  int target_visit  [TARGETS];
+  int target_grant  [TARGETS];
+  int target_state  [TARGETS];      // 0 waiting, 1 planned, 2 granted, 3 refused
+  int target_stage  [TARGETS][2];   // visits checked, per pixel
+  bit target_miss   [TARGETS][2];
+  int target_of     [256][128];
+
+  task automatic phase15_setup();
+    int i;
+    for (int x = 0; x < 256; x++) begin
+      for (int y = 0; y < 128; y++) begin
+        target_of[x][y] = -1;
+      end
+    end
+
+    // Four targets a row, 32 pairs apart
+    i = 0;
+    for (int group_end = 0; group_end < 2; group_end++) begin
+      for (int j = 0; j < 8; j++) begin
+        for (int offset = -4; offset <= 15 - j; offset++) begin
+          int y;
+          int word;
+          y    = i / 4;
+          word = 4 * (i % 4) + (group_end ? 3 : y % 3);
+          target_x[i]      = 16 * word + 2 * j;
+          target_y[i]      = y;
+          target_pair[i]   = j;
+          target_offset[i] = offset;
+          target_end[i]    = group_end;
+          target_coded[i]  = (offset + j) & 1;
+          target_state[i]  = 0;
+          for (int k = 0; k < 2; k++) begin
+            int x;
+            int n;
+            x = target_x[i] + k;
+            n = x & 15;
+            cov_mem[bank_of(x)][address_of(x, y)][4*n +: 4]   = 4'd4;
+            phase_mem[bank_of(x)][address_of(x, y)][4*n +: 4] = 4'd15;
+            hist_last[x][y]    = 14;
+            hist_ran[x][y]     = 1'b1;
+            hist_fresh[x][y]   = 1'b1;
+            panel[x][y]        = base_level[x][y] > 4 ? base_level[x][y] : 4;
+            target_of[x][y]    = i;
+            target_stage[i][k] = 0;
+            target_miss[i][k]  = 1'b0;
+          end
+          i++;
+        end
+      end
+    end
+    target_count = i;
+  endtask
+
+  // Plan the frame's landings at its first pair. The raster has no bubbles
+  // and a fixed gap, so the visit cycle follows from the position.
+  task automatic phase15_plan();
+    int n;
+    n = cycle + 1;
+    if (!pair_valid[n % RING] || !pair_sof[n % RING]) begin
+      return;
+    end
+    for (int i = 0; i < target_count; i++) begin
+      int x;
+      int y;
+      x = target_x[i];
+      y = target_y[i];
+      if (target_state[i] == 0 && mem_phase(x, y) == 15 && mem_phase(x + 1, y) == 15) begin
+        target_visit[i] = n + (y + ORIGIN_Y) * (line_pairs + gap_min) + x / 2 + origin_column + 1;
+        target_grant[i] = target_visit[i] + target_offset[i] - 3;
+        target_state[i] = 1;
+        x += target_coded[i];
+        base_level[x][y] = shown_level[x][y] < 15 ? shown_level[x][y] + 1 : shown_level[x][y] - 1;
+      end
+    end
+  endtask
+
+  // Lane rise on both pixels, granted in its planned cycle or not at all
+  task automatic phase15_fire();
+    for (int i = 0; i < target_count; i++) begin
+      if (target_state[i] == 1 && target_grant[i] == cycle) begin
+        int x;
+        int y;
+        x = target_x[i];
+        y = target_y[i];
+        request_bank   = bank_of(x);
+        request_addr   = address_of(x, y);
+        request_lane   = '0;
+        request_pixels = '0;
+        for (int k = 0; k < 2; k++) begin
+          request_pixels[(x + k) & 15]          = 1'b1;
+          request_lane[4*((x + k) & 15) +: 4]   = mem_cov(x + k, y) + 4'd1;
+        end
+        request_valid = 1'b1;
+        try_grant();
+        target_state[i] = request_valid ? 3 : 2;
+        request_valid   = 1'b0;
+      end
+    end
+  endtask
+
+  // The visit at phase 15, then phase 1 and phase 2 with d = 0
+  task automatic phase15_watch(int x, int y, logic [3:0] p, logic d);
+    int    i;
+    int    k;
+    string code;
+    string what;
+    i    = target_of[x][y];
+    k    = x - target_x[i];
+    code = k == target_coded[i] ? "!= 00" : "00";
+    what = $sformatf("(%0d,%0d) pair %0d k %s W-V %0d W-R %0d", x, y, target_pair[i], code,
+                     target_offset[i], target_offset[i] - 11 + target_pair[i]);
+    case (target_stage[i][k])
+      0: begin
+        if (target_state[i] == 0) begin
+          fail($sformatf("last_phase target %s visited with no landing planned", what));
+        end else if (cycle != target_visit[i]) begin
+          fail($sformatf("last_phase target %s visited in cycle %0d, planned %0d", what, cycle, target_visit[i]));
+        end
+        if (p != 4'd15) begin
+          fail($sformatf("last_phase target %s visited at phase %0d", what, p));
+        end
+        target_stage[i][k] = 1;
+      end
+      1, 2: begin
+        if (target_state[i] == 3) begin
+          target_stage[i][k] = 3;
+        end else begin
+          if (p != 4'(target_stage[i][k]) || d != 1'b0) begin
+            fail($sformatf("last_phase miss %s: visit %0d after phase 15 finds p %0d d %0d",
+                           what, target_stage[i][k], p, d));
+            target_miss[i][k] = 1'b1;
+          end
+          target_stage[i][k]++;
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic phase15_report();
+    string classes [7];
+    int    landed  [7];
+    int    refused [7];
+    int    misses  [7][2];
+    classes[0] = "W <= V-2, before the d read";
+    classes[1] = "W = V-1, late F1";
+    classes[2] = "W = V, with the visit";
+    classes[3] = "V < W < R, held after the visit";
+    classes[4] = "W = R, request cycle";
+    classes[5] = "W = R+1 to R+3";
+    classes[6] = "W = R+4, after the write lands";
+    for (int c = 0; c < 7; c++) begin
+      landed[c]    = 0;
+      refused[c]   = 0;
+      misses[c][0] = 0;
+      misses[c][1] = 0;
+    end
+    for (int i = 0; i < target_count; i++) begin
+      int offset;
+      int from_request;
+      int c;
+      offset       = target_offset[i];
+      from_request = offset - 11 + target_pair[i];
+      c = offset <= -2 ? 0 : offset == -1 ? 1 : offset == 0 ? 2 : from_request < 0 ? 3
+        : from_request == 0 ? 4 : from_request < 4 ? 5 : 6;
+      if (target_state[i] == 2) begin
+        landed[c]++;
+        for (int k = 0; k < 2; k++) begin
+          if (target_stage[i][k] != 3) begin
+            fail($sformatf("last_phase target (%0d,%0d) checked at %0d of 3 visits",
+                           target_x[i] + k, target_y[i], target_stage[i][k]));
+          end
+          if (target_miss[i][k]) begin
+            misses[c][k == target_coded[i]]++;
+          end
+        end
+      end else if (target_state[i] == 3) begin
+        refused[c]++;
+      end else begin
+        fail($sformatf("last_phase target (%0d,%0d) never planned", target_x[i], target_y[i]));
+      end
+    end
+    $display("last_phase landings by wb cycle W, visit cycle V and request cycle R:");
+    for (int c = 0; c < 7; c++) begin
+      $display("  %s: %0d landed, %0d refused, misses %0d at k 00 and %0d at k != 00",
+               classes[c], landed[c], refused[c], misses[c][0], misses[c][1]);
+    end
+    for (int j = 0; j < 8; j++) begin
+      string list [3];
+      for (int l = 0; l < 3; l++) begin
+        list[l] = "";
+      end
+      for (int offset = -4; offset <= 15 - j; offset++) begin
+        bit refused [2];
+        for (int i = 0; i < target_count; i++) begin
+          if (target_pair[i] == j && target_offset[i] == offset) begin
+            refused[target_end[i]] = target_state[i] == 3;
+          end
+        end
+        if (refused[0] || refused[1]) begin
+          int l;
+          l = refused[0] && refused[1] ? 2 : refused[1];
+          list[l] = {list[l], $sformatf(" %0d", offset)};
+        end
+      end
+      $display("  pair %0d, W-V from -4 to %0d: refused in both words at%s, in the other word at%s, in the group end word at%s",
+               j, 15 - j, list[2] == "" ? " none" : list[2], list[0] == "" ? " none" : list[0],
+               list[1] == "" ? " none" : list[1]);
+    end
+  endtask
+
+  // ==========================================================================
   // Cycle loop
   // ==========================================================================
 
@@ -1547,6 +1872,8 @@ module tb_ink_scan;
             make_request();
           end
           try_grant();
+        end else if (phase15_on) begin
+          phase15_fire();
         end
         ready_seen = wave_wr_valid && wave_wr_ready;
       end
@@ -1558,6 +1885,9 @@ module tb_ink_scan;
     if (running && rst_n) begin
       drive_table();
       drive_raster();
+      if (phase15_on) begin
+        phase15_plan();
+      end
     end
   end
 
@@ -1752,6 +2082,8 @@ module tb_ink_scan;
     was_suspended  = 1'b0;
     suspends_on_schedule = 0;
     stale_matches  = 0;
+    phase15_on     = 1'b0;
+    target_count   = 0;
 
     // The gap test has no pairs outside the window, so the gap is blanking
     if (test_name == "gap") begin
@@ -1793,9 +2125,10 @@ module tb_ink_scan;
       defer_mem[a] = '0;
     end
     for (int i = 0; i < RING; i++) begin
-      flip_count[i] = 0;
-      set_count[i]  = 0;
-      defer_busy[i] = 1'b0;
+      flip_count[i]  = 0;
+      set_count[i]   = 0;
+      clear_count[i] = 0;
+      defer_busy[i]  = 1'b0;
       defer_reserved[i] = 1'b0;
       defer_op_valid[i] = 1'b0;
       defer_resv_cycle[i] = 0;
@@ -1992,6 +2325,7 @@ module tb_ink_scan;
           defer_op_valid[i] = 1'b0;
           flip_count[i] = 0;
           set_count[i] = 0;
+          clear_count[i] = 0;
         end
         wait_cycles(8);
         next_cycle();
@@ -2003,6 +2337,17 @@ module tb_ink_scan;
         wait_frames(4);
         settle();
         final_checks();
+      end
+
+      "last_phase": begin
+        bubble_rate = 0;
+        gap_min     = 8;
+        gap_max     = 8;
+        phase15_setup();
+        phase15_on = 1'b1;
+        wait_frames(18);
+        final_checks();
+        phase15_report();
       end
 
       default: begin
@@ -2024,6 +2369,10 @@ module tb_ink_scan;
              seen_defer_set, seen_after_visit, seen_restart_rise);
     $display("  %0d one edge after the read (C6), %0d at phase 1 before the visit (C1), %0d forwarded (C7)",
              seen_preload, seen_second_rise, seen_forward);
+    $display("  after a phase-15 visit (F3): %0d starts, %0d of them in the request cycle, %0d restarted,",
+             seen_stale_start + seen_request_start, seen_request_start, seen_stale_running);
+    $display("  %0d F1 requests one cycle before a phase-15 visit, %0d restarting only by it",
+             seen_late_set, seen_late_restart);
     if (errors == 0) begin
       $display("PASS %s", test_name);
     end else begin
