@@ -98,6 +98,11 @@ Run  Record               Commit        Stage      WNS (ns)  TNS      Hold      
 36   README.rst           357d982 on    release    +0.178    0        +0.058    0         0      1,202,940 um2
                           run 34's      bars
                           build
+37   phase15.rst          806d900,      sign-off   -0.275    -3.915   +0.060    0         0      1,239,163 um2
+                          clean clone   (FAIL,
+                                        slack)
+38   phase15.rst          3e4405e,      sign-off   +0.061    0        +0.068    0         0      1,226,719 um2
+                          clean clone   (PASS)
 ===  ===================  ============  =========  ========  =======  ========  ========  =====  ==============
 
 Runs 21 and 22 were started together from one commit on one machine, and so
@@ -116,7 +121,12 @@ and ``own-checks: 0 of 9 failed``, and they are equal at every stage
 (runs/repeat_r34_r35.txt). Run 36 is ``signoff run --release`` at 357d982
 on run 34's build folder, with run 34's record committed as
 runs/signoff.csv. It printed ``SIGNOFF PASS ink_renderer: 30 passed``
-(runs/run36_release_report.txt), so 357d982 is release 1.1. The tree-stage trials of
+(runs/run36_release_report.txt), so 357d982 is release 1.1. Run 37 is a
+clean run of 806d900, the RTL mend of the phase-15 visit and the FIFO
+read, which failed sign-off on setup alone, and run 38 a clean run of
+3e4405e, which takes the new logic off the slow paths and printed
+``SIGNOFF PASS ink_renderer: 29 passed`` and ``own-checks: 0 of 9 failed``
+(runs/phase15.rst). RELEASE_RUN_ROW The tree-stage trials of
 runs/clock_tree.rst, section 8.2, are not numbered runs. Runs 21, 22 and 27 have release
 1.0's tree. Runs 23 to 26 and 28 have the leaf-driver tree of section 9 of
 the specification, and runs 23 and 24 stopped at the tree stage's check of
@@ -124,7 +134,7 @@ the constraints with four registers unclocked (runs/clock_tree.rst). Runs 27
 and 28 went as far as the repaired tree only, and give the flow's own
 figures there.
 
-Runs 5, 8 to 10, 12 to 18, 20 to 22, 25, 26, 29, 30, 34 and 35 give sign-off's figures (runs 16b, 18b and 19b only
+Runs 5, 8 to 10, 12 to 18, 20 to 22, 25, 26, 29, 30, 34, 35, 37 and 38 give sign-off's figures (runs 16b, 18b and 19b only
 their clocks, slack and electrical checks) (TNS is the sum of the misses as
 sign-off prints it; hold is the worst of every mode and corner). Run 6 and
 7 give the flow's own figures after the clock tree. Run 8 is at the
