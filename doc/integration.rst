@@ -16,7 +16,7 @@ display pipeline's drive codes for the window pixels that run an ink
 waveform. It is delivered as one flat hard block in IHP SG13G2 at 116 MHz,
 with full scan, memory BIST and a JTAG TAP.
 
-The figures in these notes are those of run 38, which builds release 1.1's
+The figures in these notes are those of run 38, which builds releases 1.1 and 1.2's
 gated-subtree clock tree. Run 38 is a clean run of commit 3e4405e, ``make
 signoff SIGNOFF_FLAGS=--record`` in a clean clone with an empty build folder
 and THREADS at 8. Its sign-off printed ``SIGNOFF PASS ink_renderer: 29
@@ -26,7 +26,10 @@ and the total power of bist-power printed OPEN on their tb/pending rows),
 and ``make handoff`` printed ``handoff: 13 passed, 0 failed``. The worst
 setup slack is +0.061 ns at the slow corner.
 
-.. release run: to be added
+On run 38's build folder, ``signoff run --release`` at commit 5f45273,
+release 1.2, printed ``SIGNOFF PASS ink_renderer: 30 passed; not
+applicable: frozen, rebuilt, levels, faults`` with run 38's record
+compared.
 
 Release 1.0 is commit 925cbf5 on main, signed off by run 20, a clean run of
 603fe5b. The tables of power, IR drop, current density and clock arrivals

@@ -103,6 +103,9 @@ Run  Record               Commit        Stage      WNS (ns)  TNS      Hold      
                                         slack)
 38   phase15.rst          3e4405e,      sign-off   +0.061    0        +0.068    0         0      1,226,719 um2
                           clean clone   (PASS)
+39   README.rst           5f45273 on    release    +0.061    0        +0.068    0         0      1,226,719 um2
+                          run 38's      bars
+                          build
 ===  ===================  ============  =========  ========  =======  ========  ========  =====  ==============
 
 Runs 21 and 22 were started together from one commit on one machine, and so
@@ -126,7 +129,10 @@ clean run of 806d900, the RTL mend of the phase-15 visit and the FIFO
 read, which failed sign-off on setup alone, and run 38 a clean run of
 3e4405e, which takes the new logic off the slow paths and printed
 ``SIGNOFF PASS ink_renderer: 29 passed`` and ``own-checks: 0 of 9 failed``
-(runs/phase15.rst). RELEASE_RUN_ROW The tree-stage trials of
+(runs/phase15.rst). Run 39 is ``signoff run --release`` at 5f45273 on run
+38's build folder, with run 38's record committed as runs/signoff.csv. It
+printed ``SIGNOFF PASS ink_renderer: 30 passed``
+(runs/run39_release_report.txt), so 5f45273 is release 1.2. The tree-stage trials of
 runs/clock_tree.rst, section 8.2, are not numbered runs. Runs 21, 22 and 27 have release
 1.0's tree. Runs 23 to 26 and 28 have the leaf-driver tree of section 9 of
 the specification, and runs 23 and 24 stopped at the tree stage's check of
