@@ -16,10 +16,10 @@ display pipeline's drive codes for the window pixels that run an ink
 waveform. It is delivered as one flat hard block in IHP SG13G2 at 116 MHz,
 with full scan, memory BIST and a JTAG TAP.
 
-The figures in these notes are those of run 38, which builds releases 1.1 and 1.2's
-gated-subtree clock tree. Run 38 is a clean run of commit 3e4405e, ``make
-signoff SIGNOFF_FLAGS=--record`` in a clean clone with an empty build folder
-and THREADS at 8. Its sign-off printed ``SIGNOFF PASS ink_renderer: 29
+The figures in these notes are those of run 38, which builds the
+gated-subtree clock tree of releases 1.1 and 1.2. Run 38 is a clean run of
+commit 3e4405e, ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone
+with an empty build folder and THREADS at 8. Its sign-off printed ``SIGNOFF PASS ink_renderer: 29
 passed; not applicable: frozen, rebuilt, levels, faults, record``, the
 project's own checks ended with ``own-checks: 0 of 9 failed`` (clock-tree
 and the total power of bist-power printed OPEN on their tb/pending rows),
