@@ -3,7 +3,7 @@
 # ============================================================================
 
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
-CI_CHECKS       := ci-model ci-function ci-lock-patch ci-flow-placed ci-floorplan ci-early
+CI_CHECKS       := ci-model ci-function ci-flow-placed ci-floorplan ci-early
 
 .PHONY: ci $(CI_CHECKS)
 
@@ -28,10 +28,6 @@ ci-model:
 
 ci-function:
 	signoff run signoff/ink_renderer.toml --only $(CI_SIGNOFF_ONLY)
-
-# The locked bench with the patch proposed to its owner
-ci-lock-patch:
-	tests/lock/run_patched.sh
 
 ci-flow-placed:
 	$(MAKE) --no-print-directory ci-flow THREADS=$(THREADS)

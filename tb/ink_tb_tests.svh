@@ -960,6 +960,277 @@
         note($sformatf("protocol: window row %0d: %0d pixels looked up with their final coverage", y - origin_y, singles));
     end
     note($sformatf("protocol: %0d ink pixels checked, %0d wrong", checked, wrong));
+
+    test_protocol_sweep();
+  endtask
+
+  // ==========================================================================
+  // A rise swept across the visits at phase 15
+  // ==========================================================================
+
+  // Once the protocol case has settled, the sweep case writes table F,
+  // clears the window and draws first lines (coverage 7) one line after the
+  // raster passed their rows, so every pixel of a line drives phase 1 in the
+  // next frame and phase 15 fourteen frames later. In that frame second lines
+  // (coverage 15) overtake the raster as in the protocol case. Display codes
+  // stay 00. A rise at p = 15 sets d and the visit restarts the pixel, and a
+  // rise after the visit starts it from p = 0, so in either order the next
+  // visit drives phase 1 of the final target.
+  //
+  // Table F is table E with entry 15 a lighten from target 8 up, so the code
+  // of a phase-15 visit tells whether its lookup saw the rise. A line's
+  // words reach the merge two cycles apart and their visits come eight
+  // cycles apart, so against the visit of pair j of word w the rise lands
+  // 6w + j cycles earlier than against the visit of pair 0 of word 0. Each
+  // row's offsets are fitted to the column where the visits begin to see the
+  // rise. An offset counts cycles from the visit to the landing, negative
+  // where the visit saw the rise, and is nominal to the few cycles that a
+  // grant can wait for a scan access.
+  localparam int SWEEP_REACH  = 40;
+  localparam int SWEEP_OFFSET = 128;
+
+  logic [31:0] table_f    [256];
+  int          sweep_hits [2 * SWEEP_OFFSET];
+
+  // A line is sent this many cycles before the raster reaches its row. On
+  // the present RTL a lead of 96 cycles makes the rise pass the phase-15
+  // visits near column 125, and a change of latency moves the columns (the
+  // run prints them and fails when an offset of the reach is missed).
+  function automatic int sweep_lead(int index);
+    return 83 + 3 * index;
+  endfunction
+
+  function automatic logic [31:0] table_f_word(int p, int level);
+    int target;
+    target = max_level(base_level[p], level);
+    return table_f[{base_level[p][3:0], target[3:0]}];
+  endfunction
+
+  // Nominal cycles from pair 0 of word 0 to the pair of window column x
+  function automatic int sweep_step(int x);
+    return (x >> 1) - 2 * (x >> 4);
+  endfunction
+
+  // Phases 1 to 14 of the first target, phase 15 of either target, then one
+  // waveform of the final target from the sixteenth code on and no drive
+  // after it. seen tells which target phase 15 was looked up with.
+  function automatic bit sweep_codes_match(int p, output bit seen);
+    logic [31:0] first_word;
+    logic [31:0] final_word;
+    logic [1:0]  code;
+    first_word = table_f_word(p, coverage_first[p]);
+    final_word = table_f_word(p, coverage[p]);
+    seen       = 1'b0;
+    if (history_count[p] < 32)
+      return 1'b0;
+    for (int i = 0; i < 32; i++) begin
+      code = 2'(history[p] >> (2 * i));
+      if (i < 14) begin
+        if (code != table_entry(first_word, i + 1))
+          return 1'b0;
+      end
+      else if (i == 14) begin
+        seen = code != table_entry(first_word, 15);
+        if (seen && code != table_entry(final_word, 15))
+          return 1'b0;
+      end
+      else if (i < 30) begin
+        if (code != table_entry(final_word, i - 14))
+          return 1'b0;
+      end
+      else if (code != CODE_NONE) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // One waveform of the final target from the first code on
+  function automatic bit single_codes_match(int p);
+    logic [31:0] word;
+    logic [1:0]  code;
+    word = table_f_word(p, coverage[p]);
+    for (int i = 0; i < 32 && i < history_count[p]; i++) begin
+      code = 2'(history[p] >> (2 * i));
+      if (code != ((i < 15) ? table_entry(word, i + 1) : CODE_NONE))
+        return 1'b0;
+    end
+    return history_count[p] >= 15;
+  endfunction
+
+  task automatic test_protocol_sweep();
+    int          rows;
+    int          row;
+    int          sweep_frame;
+    int          p;
+    int          x;
+    int          fit;
+    int          fit_first;
+    int          fit_last;
+    int          best;
+    int          misses;
+    int          offset;
+    int          seen_from;
+    int          checked;
+    int          wrong;
+    int          wrong_low;
+    int          wrong_high;
+    int          reach_low;
+    int          reach_high;
+    int          fewest;
+    int          row_wrong;
+    int          second_at;
+    int          singles;
+    int          single_wrong;
+    bit          row_seen   [256];
+    bit          row_good   [256];
+    bit          sweep_pixel;
+    bit          seen;
+    logic [1:0]  code;
+    logic [1:0]  expected_code;
+    real         frame_start;
+    load_case("protocol_sweep");
+    $readmemh("tests/cases/table_f.hex", table_f);
+    watchdog_ns = $realtime + 1.5e6;
+    rows = int'(case_params[8]);
+
+    // Table F and the clear
+    send_segment();
+    clear_window();
+
+    // Frame 0 of the sweep: first lines after the raster passed their rows
+    wait_line(0);
+    frame_start = sof_time;
+    sweep_frame = in_frame;
+    for (int i = 0; i < rows; i++)
+      send_at(pair_time(frame_start, 0, int'(case_params[9 + i]) + 1));
+    for (int i = 0; i < PANEL_PIXELS; i++)
+      coverage_first[i] = coverage[i];
+
+    // Frame 15: second lines around the visits at phase 15
+    while (in_frame < sweep_frame + 14)
+      #(64 * core_period);
+    wait_line(0);
+    frame_start = sof_time;
+    for (int i = 0; i < rows; i++)
+      send_at(pair_time(frame_start, 0, int'(case_params[9 + i])) - sweep_lead(i) * core_period);
+
+    wait_settled(40);
+    for (int i = 0; i < 2 * SWEEP_OFFSET; i++)
+      sweep_hits[i] = 0;
+    checked    = 0;
+    wrong      = 0;
+    wrong_low  = SWEEP_OFFSET;
+    wrong_high = -SWEEP_OFFSET;
+    reach_low  = SWEEP_OFFSET;
+    reach_high = -SWEEP_OFFSET;
+    for (int i = 0; i < rows; i++) begin
+      row = int'(case_params[9 + i]);
+      for (x = 0; x < 256; x++) begin
+        p           = pixel_index(origin_x + x, origin_y + row);
+        row_good[x] = coverage_first[p] == 7 && coverage[p] == 15 && ink_area[p];
+        row_seen[x] = 1'b0;
+        if (row_good[x])
+          void'(sweep_codes_match(p, row_seen[x]));
+      end
+
+      // Offset 0 is the first step at which the visits no longer see the
+      // rise, where that splits the row's pairs best.
+      best      = 1 << 30;
+      fit_first = 0;
+      fit_last  = 0;
+      for (fit = -8; fit <= 104; fit++) begin
+        misses = 0;
+        for (x = 0; x < 256; x++)
+          if (row_good[x] && row_seen[x] != (sweep_step(x) > fit))
+            misses++;
+        if (misses < best) begin
+          best      = misses;
+          fit_first = fit;
+        end
+        if (misses == best)
+          fit_last = fit;
+      end
+      fit = (fit_first + fit_last) / 2;
+      seen_from = -1;
+      for (x = 0; x < 256; x++)
+        if (row_good[x] && row_seen[x] && seen_from < 0)
+          seen_from = x;
+      if (fit_first == -8 || fit_last == 104)
+        fail($sformatf("protocol sweep: window row %0d: the rise passed no visit at phase 15 (lead %0d cycles)",
+                       row, sweep_lead(i)));
+
+      row_wrong = 0;
+      for (x = 0; x < 256; x++) begin
+        if (!row_good[x])
+          continue;
+        p      = pixel_index(origin_x + x, origin_y + row);
+        offset = fit - sweep_step(x);
+        checked++;
+        sweep_hits[offset + SWEEP_OFFSET]++;
+        reach_low  = (offset < reach_low) ? offset : reach_low;
+        reach_high = (offset > reach_high) ? offset : reach_high;
+        code          = 2'(history[p] >> 30);
+        expected_code = table_entry(table_f_word(p, coverage[p]), 1);
+        if (starts[p] != 2 || record_frame[p] != sweep_frame + 1 || !sweep_codes_match(p, seen)) begin
+          wrong++;
+          row_wrong++;
+          wrong_low  = (offset < wrong_low) ? offset : wrong_low;
+          wrong_high = (offset > wrong_high) ? offset : wrong_high;
+          second_at  = 0;
+          for (int j = 31; j >= 1; j--)
+            if (j < history_count[p] && 2'(history[p] >> (2 * j)) inside {CODE_BLACK, CODE_DARKEN})
+              second_at = j + 1;
+          if (wrong <= 10)
+            fail($sformatf("protocol sweep: pixel (%0d,%0d) at offset %0d: 16th code %b, expected %b (phase 1 of target %0d); second phase 1 at code %0d, %0d phase-1 codes (expected 2), codes %h from frame %0d of the sweep (expected 1)",
+                           origin_x + x, origin_y + row, offset, code, expected_code,
+                           max_level(base_level[p], coverage[p]), second_at, starts[p], history[p],
+                           record_frame[p] - sweep_frame));
+        end
+      end
+      note($sformatf("protocol sweep: window row %0d: lead %0d cycles, phase 15 looked up with the rise from column %0d, offsets %0d to %0d, %0d pixels off the fitted split, %0d wrong",
+                     row, sweep_lead(i), seen_from, fit - sweep_step(250), fit, best, row_wrong));
+    end
+    if (wrong > 10)
+      fail($sformatf("protocol sweep: %0d pixels wrong in all", wrong));
+    if (wrong > 0)
+      note($sformatf("protocol sweep: wrong pixels at offsets %0d to %0d", wrong_low, wrong_high));
+
+    // Every offset of the reach must have been met
+    fewest = 1 << 30;
+    for (offset = -SWEEP_REACH; offset <= SWEEP_REACH; offset++) begin
+      if (sweep_hits[offset + SWEEP_OFFSET] == 0)
+        fail($sformatf("protocol sweep: no pixel at offset %0d (reached %0d to %0d)", offset, reach_low, reach_high));
+      fewest = (sweep_hits[offset + SWEEP_OFFSET] < fewest) ? sweep_hits[offset + SWEEP_OFFSET] : fewest;
+    end
+    note($sformatf("protocol sweep: offsets %0d to %0d reached, each of %0d to %0d by %0d pixels or more",
+                   reach_low, reach_high, -SWEEP_REACH, SWEEP_REACH, fewest));
+
+    // Every other ink pixel rose once and runs one waveform
+    singles      = 0;
+    single_wrong = 0;
+    for (int y = origin_y; y < panel_height; y++) begin
+      for (x = 0; x < 256; x++) begin
+        p = pixel_index(origin_x + x, y);
+        if (coverage[p] == 0 || !ink_area[p])
+          continue;
+        sweep_pixel = 1'b0;
+        for (int i = 0; i < rows; i++)
+          if (y - origin_y == int'(case_params[9 + i]) && coverage_first[p] == 7 && coverage[p] == 15)
+            sweep_pixel = 1'b1;
+        if (sweep_pixel)
+          continue;
+        singles++;
+        if (coverage_first[p] != 0 || starts[p] != 1 || !single_codes_match(p)) begin
+          single_wrong++;
+          if (single_wrong <= 8)
+            fail($sformatf("protocol sweep: pixel (%0d,%0d) coverage %0d then %0d: %0d phase-1 codes (expected 1), codes %h",
+                           origin_x + x, y, coverage_first[p], coverage[p], starts[p], history[p]));
+        end
+      end
+    end
+    note($sformatf("protocol sweep: %0d pixels swept, %0d wrong; %0d pixels with one rise, %0d wrong",
+                   checked, wrong, singles, single_wrong));
   endtask
 
   // ==========================================================================

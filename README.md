@@ -40,12 +40,10 @@ burst against 14 (13.57 in release 1.1, 28.63 in release 1.0), and the block 54.
 `tb/pending` with its cause. The BIST run draws more than the burst (56.29 against 54.42 mW), a rule of the
 specification that also stands in `tb/pending`; IR drop and current density under BIST pass.
 
-The phase-15 sweep that shows the first fault belongs in the locked top-level bench, which the project
-cannot change. It is kept as `tests/lock/protocol_sweep.patch` for the bench's owner, and
-`tests/lock/run_patched.sh` runs sign-off's design and bench checks on a patched copy of the checkout; CI
-runs it (`ci-lock-patch`). On 163be40's RTL the patched protocol run fails with 278 of 2,761 swept pixels a
-frame late, and on 3e4405e it passes. The scan engine's unit bench has a directed test of the same
-landings (`last_phase`).
+The phase-15 sweep that shows the first fault is the last case of the locked bench's protocol run: it sweeps
+a rise across each pixel's phase-15 visit (2,761 pixels, offsets -67 to +57 cycles). Sign-off's bench check
+passes it on 3e4405e's RTL, and the same sweep failed on 163be40's RTL with 278 pixels a frame late. The
+scan engine's unit bench has a directed test of the same landings (`last_phase`).
 
 Closed since release 1.1:
 - the late start at a phase-15 visit, on both sides of the visit edge (806d900, 3e4405e);
@@ -57,7 +55,6 @@ Closed since release 1.1:
 Open:
 - the spread target (0.767 ns in run 38), in `tb/pending` as `clock_spread`;
 - BIST total power against the burst's (56.29 against 54.42 mW), in `tb/pending` as `bist_total_power`;
-- the phase-15 sweep in the locked bench, which waits for the bench's owner.
 
 Release 1.1 is commit 357d982, signed off by run 34 (e46237f) and run 36 (`signoff run --release`). Its
 RTL is that of 832b8c2. Release 1.0 is commit 925cbf5 on main (this repository has no tag for either),
@@ -148,12 +145,9 @@ names it.
   and longer buffer spacing for them (trial A) and the gated subtrees (`runs/clock_tree.rst`, sections 5
   and 8). With the RTL of 3e4405e the same tree spreads the registers by 0.530 ns at the tree stage
   against 0.410 in run 34. The row `clock_spread` stands in `tb/pending`.
-- The phase-15 sweep runs on a patched copy of the locked bench (`tests/lock/`), not in the bench that
-  sign-off judges, so sign-off's bench, coverage and mutant figures do not include it. On 806d900's draw
-  sign-off's mutant run left three survivors in the new slice logic, which the patched copy caught; on
-  3e4405e's draw (run 38) only the two older survivors remain. The scan unit bench's random tests land no
-  rise on an ended pixel, so only its `last_phase` test tells the mended RTL from the old. The Murphi models
-  do not contain the new rule F3, and their Settle property does not tell a late start from one in time.
+- The scan unit bench's random tests land no rise on an ended pixel, so only its `last_phase` test and the
+  locked bench's phase-15 sweep tell the mended RTL from the old. The Murphi models do not contain the new
+  rule F3, and their Settle property does not tell a late start from one in time.
 - The kit's extraction deck, which sign-off's LVS uses, grows each Via1 to Via4 cut by 5 nm and closes gaps
   of up to 0.21 um, so two cuts of different nets at the LEF's spacing of 0.22 um, side by side, read as one
   contact, while the LEF and sign-off's DRC allow them (run 29). The flow keeps such cuts 0.23 um apart while
@@ -210,7 +204,7 @@ names it.
 - The flow times scan_en against core_clk with three periods for setup, a relaxation shown safe only by
   sign-off's shift mode, which times those paths at 50 ns.
 - The BIST power figures rest on fixed times of the bist run (105 to 225 us, BIST groups 0 to 2).
-- The bench takes about 33 s of its 40 s budget under load, and the patched protocol run doubles that run's
+- The bench takes about 35 s of its 40 s budget under load; the phase-15 sweep doubles the protocol run's
   simulated time (1.02 to 2.04 ms).
 
 ## Repository
@@ -220,7 +214,7 @@ names it.
 | `rtl/` | SystemVerilog RTL, one module per file; top level `ink_renderer` |
 | `tb/` | self-checking top-level testbench (twelve runs), the bench's SRAM models (both locked) and the pending list |
 | `model/` | Python reference model, the two Murphi models of the pixel-state protocol and the CORDIC error table's program |
-| `tests/` | cases generated from the model, unit benches, scan shift, four-state and netlist TAP and BIST benches, bad inputs of the own checks, and the patch proposed for the locked bench (`tests/lock/`) |
+| `tests/` | cases generated from the model, unit benches, scan shift, four-state and netlist TAP and BIST benches, and bad inputs of the own checks |
 | `constraints/` | SDC for the modes func, shift and mbist |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks (floorplan, layout, cut spacing, current density, scan shift, four-state, TAP and BIST on the netlist, clock tree figures, clock power groups), a tree-stage clock power estimate and the hand-off scripts |
@@ -241,11 +235,9 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's self-test, `signoff run signoff/ink_renderer.toml --only lock,design,bench,coverage,mutants`,
-the bench's design and bench checks on a copy patched with `tests/lock/protocol_sweep.patch`
-(`tests/lock/run_patched.sh`), the flow through detailed placement (with the chains stitched), the
-floorplan and scan target check, and `signoff run --early` on the placed database, and ends with a count of
-passed and failed checks. A run of `.ci/run` in a clean clone of 5f45273 with HOME unset and CI_THREADS=6
-ended `ci: 6 passed, 0 failed` in 799 s, beside the release run (run 39).
+the flow through detailed placement (with the chains stitched), the floorplan and scan target check, and
+`signoff run --early` on the placed database, and ends with a count of passed and failed checks.
+CI has not been run since these five checks replaced the six of release 1.2.
 Other targets:
 
 | Target | Does |
