@@ -100,7 +100,7 @@ $(BUILD)/5_route.sha: $(BUILD)/5_1_global_route.odb FORCE
 $(BUILD)/5_4_eco_extract.sha: $(BUILD)/5_route.odb FORCE
 	$(call stage_hash,$< flow/eco_extract.tcl flow/parasitics.tcl $(COMMON),Views)
 $(BUILD)/5_eco.sha: $(BUILD)/5_route.spef FORCE
-	$(call stage_hash,$< $(BUILD)/5_route.odb flow/eco.tcl flow/eco_procs.tcl flow/parasitics.tcl $(COMMON),ECO$(comma)Global route$(comma)Detailed route$(comma)Fill$(comma)Design repair$(comma)Timing repair$(comma)Views)
+	$(call stage_hash,$< $(BUILD)/5_route.odb flow/eco.tcl flow/eco_procs.tcl flow/clock_trunk.tcl flow/clock_advance.tcl flow/parasitics.tcl $(COMMON),ECO$(comma)Clock tree$(comma)Global route$(comma)Detailed route$(comma)Fill$(comma)Design repair$(comma)Timing repair$(comma)Views)
 $(BUILD)/5_1_congestion.sha: $(BUILD)/5_1_global_route.odb FORCE
 	$(call stage_hash,$< flow/congestion_map.tcl flow/congestion_map.py,)
 $(BUILD)/5_5_eco_fix_extract.sha: $(BUILD)/5_eco.odb FORCE

@@ -80,3 +80,39 @@ proc write_advance {report table corner} {
   puts $stream [format "mean advance %.3f ns at %s\n" [mean_advance $table] $corner]
   close $stream
 }
+
+# Delay cells at the heads of the SRAM branches whose macros lead their
+# registers by more than the target and the tolerance at the corner given.
+# A branch takes as many cells as cover the excess of its macros' mean
+# advance, rounded as balance_branches rounds, and the cells are named with
+# the prefix. Returns the number of cells.
+proc balance_sram_advance {branches srams neighbours target corner prefix} {
+  global clock_delay_cell clock_delay_cell_delay clock_advance_tolerance
+  set block [ord::get_db_block]
+  set advances [dict create]
+  dict for {inst entry} [measure_advance $srams $neighbours $corner] {
+    lassign $entry macro mean
+    dict set advances [[sta::sta_to_db_inst $inst] getName] [expr {$mean - $macro}]
+  }
+  set cells 0
+  dict for {name net} $branches {
+    set macros [lsort -unique [lmap pin [clock_sinks $net] {regsub {/[^/]*$} $pin {}}]]
+    set sum 0.0
+    foreach macro $macros {
+      set sum [expr {$sum + [dict get $advances $macro]}]
+    }
+    set advance [expr {$sum / [llength $macros]}]
+    set excess [expr {$advance - $target}]
+    set count [expr {$excess > $clock_advance_tolerance ? int($excess / $clock_delay_cell_delay + 0.3) : 0}]
+    puts [format "SRAM branch %s: mean advance %.3f ns over %d macros, %d delay cells" $name $advance [llength $macros] $count]
+    for {set index 0} {$index < $count} {incr index} {
+      set head [[$block findInst clock_head_${name}_cell] findITerm A]
+      lassign [[$head getInst] getLocation] x y
+      set net_in [place_clock_buffer $clock_delay_cell clock_delay_$prefix${name}_$index [$head getNet] $x $y]
+      $head disconnect
+      $head connect $net_in
+      incr cells
+    }
+  }
+  return $cells
+}

@@ -27,12 +27,6 @@
 # 1.1 mm took 33 buffers, and the gates' trees arrived apart from the
 # branch's free registers.
 
-# Centre of a pin, in dbu
-proc iterm_centre {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # Splits items {key x y} into groups of at most size items and at most
 # diameter (dbu) across, by halving at the longer side of their box. Each
 # half takes a share of the items in proportion to the groups it will

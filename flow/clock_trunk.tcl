@@ -51,6 +51,12 @@ proc buffer_long_net {net} {
   return $count
 }
 
+# Centre of a pin, in dbu
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # A placed buffer from net_in to a new net
 proc place_clock_buffer {master name net_in x y} {
   set block [ord::get_db_block]
@@ -207,16 +213,16 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-# Mean clock arrival (ns) of each branch's clock pins at the session's one
-# corner
-proc branch_arrivals {branch_sinks} {
+# Mean clock arrival (ns) of each branch's clock pins at the named corner,
+# or at the session's one corner
+proc branch_arrivals {branch_sinks {corner ""}} {
   sta::worst_slack_cmd max
   set means [dict create]
   dict for {name pins} $branch_sinks {
     set total 0.0
     set count 0
     foreach pin $pins {
-      set time [arrival [get_pins $pin]]
+      set time [arrival [get_pins $pin] $corner]
       if {$time eq ""} continue
       set total [expr {$total + $time}]
       incr count
@@ -232,8 +238,10 @@ proc branch_arrivals {branch_sinks} {
 # missing: one cell at a time, the branches overtook each other by a cell's
 # delay (0.12 ns against the 0.08 ns tolerance) and ran out of steps. With
 # clock_balance_fixed_target the latest branch of the first step stays the
-# target.
-proc balance_branches {branches} {
+# target. Each step first runs the parasitics command (none on extracted
+# routes), measures at the corner given, and names its cells with the
+# prefix.
+proc balance_branches {branches {parasitics {estimate_parasitics -placement}} {corner ""} {prefix ""}} {
   global clock_delay_cell clock_delay_steps clock_advance_tolerance clock_delay_cell_delay clock_balance_fixed_target
   set block [ord::get_db_block]
   set branch_sinks [dict create]
@@ -242,8 +250,8 @@ proc balance_branches {branches} {
   }
   set cells 0
   for {set step 0} {$step < $clock_delay_steps} {incr step} {
-    estimate_parasitics -placement
-    set means [branch_arrivals $branch_sinks]
+    eval $parasitics
+    set means [branch_arrivals $branch_sinks $corner]
     if {!$clock_balance_fixed_target || $step == 0} {
       set latest [tcl::mathfunc::max {*}[dict values $means]]
     }
@@ -260,7 +268,7 @@ proc balance_branches {branches} {
         set head [[$block findInst clock_head_${name}_cell] findITerm A]
         set feed [$head getNet]
         lassign [[$head getInst] getLocation] x y
-        set net [place_clock_buffer $clock_delay_cell clock_delay_${name}_${step}_$index $feed $x $y]
+        set net [place_clock_buffer $clock_delay_cell clock_delay_$prefix${name}_${step}_$index $feed $x $y]
         $head disconnect
         $head connect $net
         incr added
@@ -270,5 +278,59 @@ proc balance_branches {branches} {
     if {!$added} break
   }
   puts "branch delay cells: $cells"
-  return [branch_arrivals $branch_sinks]
+  return [branch_arrivals $branch_sinks $corner]
+}
+
+# The clock pins over the slew limit, grouped by the instance that drives
+# them, on the session's parasitics: driver name -> list of db pins
+proc slow_clock_drivers {pins limit} {
+  set drivers [dict create]
+  foreach pin $pins {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal]} {
+        dict lappend drivers [[$load getInst] getName] $iterm
+      }
+    }
+  }
+  return $drivers
+}
+
+# Each buffer that drives a clock pin over the limit takes the next of the
+# sizes, a size a round, with the parasitics command run before each round
+# (none on extracted routes, whose nets keep their parasitics when a
+# driver is resized). Returns the number of resizings.
+proc size_up_clock_drivers {pins limit sizes parasitics} {
+  set block [ord::get_db_block]
+  set resized 0
+  for {set round 1} {$round < [llength $sizes]} {incr round} {
+    eval $parasitics
+    set count 0
+    dict for {name iterms} [slow_clock_drivers $pins $limit] {
+      set inst [$block findInst $name]
+      set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$index < 0 || $index == [llength $sizes] - 1} continue
+      set master [lindex $sizes [expr {$index + 1}]]
+      puts "clock pin slew: $name from [[$inst getMaster] getName] to $master for [llength $iterms] pins"
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr count
+    }
+    incr resized $count
+    if {!$count} break
+  }
+  return $resized
+}
+
+# The branches of a built tree, by the names of their tap buffers: the
+# register branches, or with sram the SRAM branches. Returns name -> tap net.
+proc built_branches {{sram 0}} {
+  set branches [dict create]
+  foreach inst [sort_db_objects [[ord::get_db_block] getInsts]] {
+    if {![regexp {^clock_branch_(.*)_cell$} [$inst getName] -> name]} continue
+    if {[string match sram_* $name] != $sram} continue
+    dict set branches $name [[$inst findITerm X] getNet]
+  }
+  return $branches
 }

@@ -91,25 +91,73 @@ dict for {name mean} $means {
 # Clock pin slew
 # ============================================================================
 
-# The tree builder left leaf nets that reach a sink far from its buffer
-# (an SRAM pin 1 mm away, a gated register 900 um away). Sign-off bounds
-# clock pin slew at 150 ps at the typical corner. A pin over the limit at
-# the slow corner gets a buffer beside it.
+# The tree builder left nets that reach a sink far from its buffer (an
+# SRAM pin 1 mm away, a gate 450 um away), and some subtree leaves come out
+# over the limit once their registers are placed. Sign-off bounds clock pin
+# slew at 150 ps at the typical corner, and the flow at clock_pin_slew at
+# the slow corner. A buffer beside such a pin adds a stage below it, and in
+# run 38 the 15 clock gates and 16 registers that got one were the latest
+# of the tree by up to 0.3 ns. So the driver of each pin over the limit is
+# first sized up, a size a round. Pins still over it behind a driver of the
+# largest size move to a new buffer of that size at their centre, fed from
+# the driver's own input, so that they keep their depth in the tree; where
+# every load of the net is over, the farther half moves. Only a pin still
+# over the limit after that, or one behind a clock gate, gets a buffer
+# beside it.
+set slew_pins [concat [get_pins -hierarchical */CLK] $sram_clock_pins]
+
+set resized [size_up_clock_drivers $slew_pins $clock_pin_slew $clock_slew_sizes {estimate_parasitics -placement}]
+
+set split 0
+set largest [lindex $clock_slew_sizes end]
+estimate_parasitics -placement
+dict for {name iterms} [slow_clock_drivers $slew_pins $clock_pin_slew] {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] ne $largest} continue
+  set net [[lindex $iterms 0] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  lassign [$inst getLocation] x0 y0
+  if {[llength $iterms] == [llength $loads]} {
+    if {[llength $loads] < 2} continue
+    set order [lsort -integer -index 0 [lmap iterm $loads {
+      lassign [iterm_centre $iterm] x y
+      list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm
+    }]]
+    set iterms [lmap entry [lrange $order [expr {[llength $order] / 2}] end] {lindex $entry 1}]
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [iterm_centre $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [place_clock_buffer $largest clock_slew_split_$split $input \
+    [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+  $output setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  puts "clock pin slew: clock_slew_split_$split beside $name for [llength $iterms] of [llength $loads] pins"
+  incr split
+}
+
 estimate_parasitics -placement
 set pin_buffers 0
-foreach pin [concat [get_pins -hierarchical */CLK] $sram_clock_pins] {
+foreach pin $slew_pins {
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   if {$slew <= $clock_pin_slew} continue
   set iterm [sta::sta_to_db_pin $pin]
-  set box [$iterm getBBox]
-  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  insert_buffer -buffer_cell $clock_pin_buffer -load_pins [list $pin] -location [list $x $y] \
+  lassign [iterm_centre $iterm] x y
+  insert_buffer -buffer_cell $clock_pin_buffer -load_pins [list $pin] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name clock_pin_buffer_$pin_buffers -net_name clock_pin_net_$pin_buffers
   puts [format "clock pin buffer %d: %s, %.3f ns" $pin_buffers [get_full_name $pin] $slew]
   incr pin_buffers
 }
-puts "clock pins given a buffer: $pin_buffers"
+puts "clock pin slew: $resized drivers sized up, $split split, $pin_buffers pins given a buffer"
 
 # A delay cell goes between the port and whichever root arrives too early,
 # the SRAM feed or every other load of core_clk. Each one moves the advance

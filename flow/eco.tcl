@@ -43,6 +43,25 @@ if {$violations} {
 }
 
 global_route -start_incremental
+
+# The branches were balanced on placement estimates. Routed, the channel
+# branches' feeds over the banks came out slower than estimated and the
+# others faster, so in run 38 the branches' register means lay 0.29 ns
+# apart at slow against 0.15 ns after the tree, and the spread grew from
+# 0.53 to 0.77 ns. The branches are balanced again on the extracted routes,
+# as at the tree stage, and an SRAM branch whose macros now lead their
+# registers by more than the advance and its tolerance gets delay cells too.
+# The new cells' nets are short and have no parasitics until routed.
+source [file join [file dirname [info script]] clock_trunk.tcl]
+source [file join [file dirname [info script]] clock_advance.tcl]
+balance_branches [built_branches] {} slow eco_
+set srams [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
+balance_sram_advance [built_branches 1] $srams [find_neighbours $srams] $sram_clock_advance slow eco_
+
+# A clock pin over the tree's slew limit on the routed parasitics has its
+# driver sized up, as at the tree stage, and a pin still over the ECO's
+# limit gets a buffer beside it
+puts "eco: [size_up_clock_drivers [get_pins -hierarchical */CLK] $clock_pin_slew $clock_slew_sizes {}] clock drivers sized up"
 buffer_slow_pins [get_pins -hierarchical */CLK] $eco_clock_pin_slew $eco_clock_buffer eco_clock_pin
 repair_design_all -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] \

@@ -48,50 +48,59 @@ proc chain_buffers {path_end} {
   return $chain
 }
 
+# Every path through a chain enters at its first buffer, so the hold slack
+# through the chain's last buffer bounds what the removal may take. The
+# endpoint's own hold path can come in beside the chain (run 40: 0.206 ns
+# at the endpoint, which allowed one of 50 buffers) and is not changed.
 # Each path end is read out before any hold query: a later find_timing_paths
 # frees the path ends of the earlier one, and reading one after that ended
 # in a segmentation fault in sta::Path::vertex (run 19, two endpoints under
-# the margin).
-set setup_ends {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -slack_max $eco_fix_setup_margin -sort_by_slack] {
-  lappend setup_ends [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e9}] [chain_buffers $path_end]]
-}
-
-set removed {}
-foreach setup_end $setup_ends {
-  lassign $setup_end endpoint slack chain
-  if {[llength $chain] < 2} {
-    puts [format "eco fix: %s %.3f ns, no buffer chain" $endpoint $slack]
-    continue
+# the margin). A round retimes the paths after its removals, and the
+# rounds end when an endpoint short of the margin has nothing left to give.
+set merged {}
+set removed_total 0
+for {set round 1} {$round <= $eco_fix_rounds} {incr round} {
+  set setup_ends {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -slack_max $eco_fix_setup_margin -sort_by_slack] {
+    lappend setup_ends [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e9}] [chain_buffers $path_end]]
   }
-  set hold [expr {[[lindex [find_timing_paths -path_delay min -to [get_pins $endpoint]] 0] slack] * 1e9}]
-  set wanted [expr {int(ceil(($eco_fix_setup_margin - $slack) / $eco_fix_buffer_setup))}]
-  set allowed [expr {int(floor(($hold - $eco_fix_hold_margin) / $eco_fix_buffer_hold))}]
-  set count [expr {min($wanted, $allowed, [llength $chain] - 1)}]
-  puts [format "eco fix: %s setup %.3f ns, hold %.3f ns, chain of %d, removing %d" \
-    $endpoint $slack $hold [llength $chain] $count]
-  if {$count <= 0} continue
-  foreach cell [lrange $chain end-[expr {$count - 1}] end] {
-    if {$cell ni $removed} {
-      lappend removed $cell
+
+  set removed {}
+  foreach setup_end $setup_ends {
+    lassign $setup_end endpoint slack chain
+    if {[llength $chain] < 2} {
+      puts [format "eco fix: %s %.3f ns, no buffer chain" $endpoint $slack]
+      continue
+    }
+    set hold_paths [find_timing_paths -path_delay min -through [get_pins -of_objects [get_cells [lindex $chain end]] -filter "direction == output"]]
+    set hold [expr {[[lindex $hold_paths 0] slack] * 1e9}]
+    set wanted [expr {int(ceil(($eco_fix_setup_margin - $slack) / $eco_fix_buffer_setup))}]
+    set allowed [expr {int(floor(($hold - $eco_fix_hold_margin) / $eco_fix_buffer_hold))}]
+    set count [expr {min($wanted, $allowed, [llength $chain] - 1)}]
+    puts [format "eco fix: round %d, %s setup %.3f ns, hold through the chain %.3f ns, chain of %d, removing %d" \
+      $round $endpoint $slack $hold [llength $chain] $count]
+    if {$count <= 0} continue
+    foreach cell [lrange $chain end-[expr {$count - 1}] end] {
+      if {$cell ni $removed} {
+        lappend removed $cell
+      }
     }
   }
-}
+  if {![llength $removed]} break
 
-# The buffers are removed before the incremental route starts, since the
-# router's bookkeeping stopped on their pins with GRT-0703. Each net that
-# a removal leaves is then reconnected at its driver, so that the router
-# takes it as changed.
-set merged {}
-foreach cell $removed {
-  foreach pin [get_pins -of_objects [get_cells $cell]] {
-    lappend merged [get_full_name [get_nets -of_objects $pin]]
+  # The buffers are removed before the incremental route starts, since the
+  # router's bookkeeping stopped on their pins with GRT-0703. Each net that
+  # a removal leaves is then reconnected at its driver, so that the router
+  # takes it as changed.
+  foreach cell $removed {
+    foreach pin [get_pins -of_objects [get_cells $cell]] {
+      lappend merged [get_full_name [get_nets -of_objects $pin]]
+    }
   }
-}
-if {[llength $removed]} {
   remove_buffers {*}$removed
+  incr removed_total [llength $removed]
 }
-puts "eco fix: [llength $removed] buffers removed"
+puts "eco fix: $removed_total buffers removed"
 
 global_route -start_incremental
 foreach name [lsort -unique $merged] {

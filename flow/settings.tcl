@@ -302,12 +302,16 @@ set clock_gate_small_group   5
 set clock_gate_small_buffer  sg13g2_buf_4
 
 # Trunk, branch and SRAM feed wires get a repeater every 300 um. Every
-# clock pin, SRAM or register, whose slew at the slow corner still exceeds
-# the limit below gets a buffer of its own beside it, so that the pin net
-# is short and an antenna diode lands on a buffer's input net.
+# clock pin, SRAM or register, whose slew at the slow corner exceeds the
+# limit below has its driver sized up or split first (cts_sram.tcl); a pin
+# still over it gets a buffer of its own beside it.
 set clock_repeater_distance 300.0
 set clock_pin_slew          0.12
 set clock_pin_buffer        sg13g2_buf_8
+
+# The sizes that a clock buffer over the slew limit steps through before
+# a pin gets a buffer of its own
+set clock_slew_sizes        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Delay cells at the head of a branch that arrives early, and between the
 # port and the side (SRAMs or registers) that arrives too early, until the
@@ -417,11 +421,12 @@ set eco_pin_buffer     sg13g2_buf_4
 
 # Buffer chains on endpoints still short of the setup margin after the ECO
 # are shortened, a sg13g2_buf_1 counted at 0.10 ns of setup at slow and at
-# most 0.07 ns of hold at fast
+# most 0.07 ns of hold at fast, in up to three rounds
 set eco_fix_setup_margin  0.05
 set eco_fix_hold_margin   0.10
 set eco_fix_buffer_setup  0.10
 set eco_fix_buffer_hold   0.07
+set eco_fix_rounds        3
 
 # On routed parasitics, a port register still more than this from the
 # mean at slow is mended the same way, four steps at most
