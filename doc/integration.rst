@@ -16,24 +16,25 @@ display pipeline's drive codes for the window pixels that run an ink
 waveform. It is delivered as one flat hard block in IHP SG13G2 at 116 MHz,
 with full scan, memory BIST and a JTAG TAP.
 
-The figures in these notes are those of run 38, which builds the
-gated-subtree clock tree of releases 1.1 and 1.2. Run 38 is a clean run of
-commit 3e4405e, ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone
-with an empty build folder and THREADS at 8. Its sign-off printed ``SIGNOFF PASS ink_renderer: 29
+The figures in these notes are those of run 41, which builds the gated
+subtrees of releases 1.1 and 1.2 with the clock-tree flow of section 4.1.
+Run 41 is a clean run of commit ce18c8d, ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone with an empty build folder and
+THREADS at 8. Commit ce18c8d has the RTL of 3e4405e and a new clock-tree
+flow. The sign-off of run 41 printed ``SIGNOFF PASS ink_renderer: 29
 passed; not applicable: frozen, rebuilt, levels, faults, record``, the
-project's own checks ended with ``own-checks: 0 of 9 failed`` (clock-tree
-and the total power of bist-power printed OPEN on their tb/pending rows),
-and ``make handoff`` printed ``handoff: 13 passed, 0 failed``. The worst
-setup slack is +0.061 ns at the slow corner.
+project's own checks ended with ``own-checks: 0 of 9 failed`` (the total
+power of bist-power printed OPEN on its tb/pending row), and ``make
+handoff`` printed ``handoff: 13 passed, 0 failed``. The worst setup slack
+is +0.055 ns at the slow corner.
 
-On run 38's build folder, ``signoff run --release`` at commit 5f45273,
-release 1.2, printed ``SIGNOFF PASS ink_renderer: 30 passed; not
-applicable: frozen, rebuilt, levels, faults`` with run 38's record
-compared.
+The release sign-off of run 41 (``signoff run --release`` with its record
+compared) has not been run, because the release commit that will carry
+these notes does not exist yet.
 
 Release 1.0 is commit 925cbf5 on main, signed off by run 20, a clean run of
 603fe5b. The tables of power, IR drop, current density and clock arrivals
-give its figures beside run 38's.
+give its figures beside run 41's.
 
 1.1 Outline
 -----------
@@ -42,15 +43,15 @@ The origin is the south-west corner of the die. The outline and its main
 figures are given below.
 
 ==================  ================================================================
-Figure              Run 38
+Figure              Run 41
 ==================  ================================================================
 Die                 2,952 x 1,968 um (3:2)
 Core                x 30.24 to 2,921.76 um, y 30.24 to 1,935.36 um
                     (2,891.52 x 1,905.12 um, 504 rows)
 Keep-out            x 2,602 to 2,952 um, y 1,668 to 1,968 um (350 x 300 um)
-Standard cells      76,946 cells (1,226,719 um2) and 215,601 filler cells
+Standard cells      76,790 cells (1,224,422 um2) and 215,625 filler cells
 SRAM macros         11 (1,449,899 um2)
-Utilization         49.4% of the core less the keep-out
+Utilization         49.3% of the core less the keep-out
 ==================  ================================================================
 
 1.2 Keep-out and metal stack
@@ -59,7 +60,7 @@ Utilization         49.4% of the core less the keep-out
 The keep-out at the north-east corner is reserved for the PLL. The block
 places no row, cell, signal wire or supply shape in it on any layer below
 TopMetal2, and uses no TopMetal2 anywhere, so the chip may use every layer
-inside the keep-out. In run 38 the layout check found 0 instances and 0
+inside the keep-out. In run 41 the layout check found 0 instances and 0
 shapes below TopMetal2 in the keep-out and 0 shapes on TopMetal2 or TopVia2
 in the block, and a read of the GDS found only the cell boundary inside the
 keep-out.
@@ -80,7 +81,7 @@ TopMetal2    not used                                            signals and sup
 ===========  ==================================================  ====================
 
 TopMetal1 carries the block's grid and is reached only at the taps of section
-3.1. No signal of run 38 lies above Metal5 and no supply shape above
+3.1. No signal of run 41 lies above Metal5 and no supply shape above
 TopMetal1.
 
 2 Pins
@@ -96,11 +97,11 @@ layers up to TopMetal1 inside the outline except the keep-out, so the chip
 reaches each pin from outside the block on the pin's layer.
 
 The pins are grouped by interface as listed below. The positions are the
-pin centres along the edge. The pins of run 38 lie exactly where those of
+pin centres along the edge. The pins of run 41 lie exactly where those of
 release 1.0 (run 20) lie.
 
 ====================  ====================================  ======  =========  =====  =========================
-Interface             Ports, in order                       Edge    Layer      Pins   Centres, run 38 (um)
+Interface             Ports, in order                       Edge    Layer      Pins   Centres, run 41 (um)
 ====================  ====================================  ======  =========  =====  =========================
 Pen stream            pen_clk, pen_rst_n, pen_valid,        west    Metal3     68     y 1,059.24 to 1,380.96
                       pen_ready, pen_data[0] to [63]
@@ -138,11 +139,11 @@ straps of its net above it are extended down onto it. A west tap is a 20 um
 wide bar from the edge to the nearest TopMetal1 strap of its net, and each
 VDD bar passes the first VSS strap through a gap. The Metal5 straps carry
 the current east to the TopMetal1 straps that no tap feeds. The grid and
-the taps of run 38 are those of release 1.0 (run 20). The pins of run 38
+the taps of run 41 are those of release 1.0 (run 20). The pins of run 41
 are listed below.
 
 ==========  =====  ======  ==========================  ==========================================
-Pin         Net    Edge    Pin box x, y (um)           TopMetal1 straps fed, run 38
+Pin         Net    Edge    Pin box x, y (um)           TopMetal1 straps fed, run 41
 ==========  =====  ======  ==========================  ==========================================
 VDD_tap0    VDD    west    0 to 10, 226.16 to 246.16   1, bar from x = 0 to 67.24 um
 VSS_tap0    VSS    west    0 to 10, 256.16 to 276.16   1, bar from x = 0 to 47.24 um
@@ -166,7 +167,7 @@ each tap as an ideal source, and its budget of section 3.3 is the whole
 drop allowed to the block, measured from its taps. Any drop in the chip's
 feed from the pad ring to the taps therefore comes on top of the block's
 figures. At the fast-ink burst of section 3.4 the block draws
-54.42 mW / 1.2 V = 45.4 mA on average on each rail in run 38 (57.0 mA in
+54.55 mW / 1.2 V = 45.5 mA on average on each rail in run 41 (57.0 mA in
 release 1.0).
 
 3.3 IR drop and current density
@@ -175,16 +176,16 @@ release 1.0).
 Static IR drop must stay within 2% per rail at 1.25 times peak power, which
 is 1.6% (19 mV of 1.2 V) at the peak power that sign-off measures. DC
 current density on each supply wire and via must stay under 70% of the
-technology LEF's limit. The figures of run 38 and of release 1.0 (run 20)
+technology LEF's limit. The figures of run 41 and of release 1.0 (run 20)
 at the fast-ink burst and the BIST run are given below.
 
 ========================  ================  ======================================  ======================================
-Figure                    Limit             Run 38                                  Release 1.0, run 20
+Figure                    Limit             Run 41                                  Release 1.0, run 20
 ========================  ================  ======================================  ======================================
-Static IR drop, VDD       1.6% (19 mV)      0.33% (3.91 mV) at (2425, 980) um       0.42% (5.09 mV) at (2466, 352) um
-Static IR drop, VSS       1.6% (19 mV)      0.32% (3.85 mV) at (1348, 1497) um      0.42% (5.03 mV) at (1141, 1134) um
-Current density, worst    70% of LEF limit  18.5% (VSS, Metal1)                     26.1% (VDD, Metal1)
-Static IR drop, BIST run  1.6% (19 mV)      0.36% (4.31 mV, VDD) at (2425, 980) um  0.44% (5.27 mV, VDD) at (2466, 352) um
+Static IR drop, VDD       1.6% (19 mV)      0.35% (4.25 mV) at (2425, 980) um       0.42% (5.09 mV) at (2466, 352) um
+Static IR drop, VSS       1.6% (19 mV)      0.32% (3.86 mV) at (1348, 1497) um      0.42% (5.03 mV) at (1141, 1134) um
+Current density, worst    70% of LEF limit  20.9% (VSS, Metal1)                     26.1% (VDD, Metal1)
+Static IR drop, BIST run  1.6% (19 mV)      0.39% (4.63 mV, VDD) at (2425, 980) um  0.44% (5.27 mV, VDD) at (2466, 352) um
 ========================  ================  ======================================  ======================================
 
 The worst current density of each supply layer at the fast-ink burst, the
@@ -192,14 +193,14 @@ worst of VDD and VSS, is given below as a share of the technology LEF's
 limit. The via figures are per cut.
 
 ===========  ============  ===========================  ===========================
-Layer        LEF limit     Run 38                       Release 1.0, run 20
+Layer        LEF limit     Run 41                       Release 1.0, run 20
 ===========  ============  ===========================  ===========================
-Metal1       1 mA/um       0.185 mA/um, 18.5% (VSS)     0.261 mA/um, 26.1% (VDD)
-Via1-Via4    0.4 mA        0.0239 mA, 6.0% (VSS)        0.0347 mA, 8.7% (VSS)
-Metal4       2 mA/um       0.0238 mA/um, 1.2% (VSS)     0.0305 mA/um, 1.5% (VSS)
-Metal5       2 mA/um       0.201 mA/um, 10.1% (VSS)     0.258 mA/um, 12.9% (VSS)
-TopVia1      1.4 mA        0.0359 mA, 2.6% (VSS)        0.0450 mA, 3.2% (VSS)
-TopMetal1    15 mA/um      0.300 mA/um, 2.0% (VDD)      0.361 mA/um, 2.4% (VDD)
+Metal1       1 mA/um       0.209 mA/um, 20.9% (VSS)     0.261 mA/um, 26.1% (VDD)
+Via1-Via4    0.4 mA        0.0258 mA, 6.5% (VDD)        0.0347 mA, 8.7% (VSS)
+Metal4       2 mA/um       0.0239 mA/um, 1.2% (VSS)     0.0305 mA/um, 1.5% (VSS)
+Metal5       2 mA/um       0.202 mA/um, 10.1% (VSS)     0.258 mA/um, 12.9% (VSS)
+TopVia1      1.4 mA        0.0360 mA, 2.6% (VSS)        0.0450 mA, 3.2% (VSS)
+TopMetal1    15 mA/um      0.301 mA/um, 2.0% (VDD)      0.361 mA/um, 2.4% (VDD)
 ===========  ============  ===========================  ===========================
 
 3.4 Power
@@ -210,17 +211,17 @@ lanes writing, every window pixel in transition and all SRAMs active. The
 BIST run is the memory BIST in mode mbist. Both were measured on the final
 netlist of each run at the typical corner (typ_1p20V_25C) with activity from
 a simulation without cell delays, so glitch power is left out. The figures
-of run 38 and of release 1.0 (run 20) are given below.
+of run 41 and of release 1.0 (run 20) are given below.
 
 ===============  ================  ================  ================  ================
 Figure (mW)      Fast-ink burst,   Fast-ink burst,   BIST run,         BIST run,
-                 run 38            release 1.0,      run 38            release 1.0,
+                 run 41            release 1.0,      run 41            release 1.0,
                                    run 20                              run 20
 ===============  ================  ================  ================  ================
-Total            54.42             68.35             56.29             65.12
-Clock network    14.37             28.68             11.94             21.30
+Total            54.55             68.35             56.40             65.12
+Clock network    14.49             28.68             12.07             21.30
 Sequential       18.64             18.04             9.83              9.30
-Combinational    11.07             11.28             3.06              3.06
+Combinational    11.07             11.28             3.05              3.06
 SRAM macros      10.35             10.35             31.46             31.46
 Leakage          0.020             0.025             0.020             0.025
 Activity window  153.1 to 371.7    153.1 to 371.7    105 to 225 us     105 to 225 us
@@ -229,18 +230,18 @@ Activity window  153.1 to 371.7    153.1 to 371.7    105 to 225 us     105 to 22
                                                      groups 0 to 2)    groups 0 to 2)
 ===============  ================  ================  ================  ================
 
-In run 38 the BIST run draws more in total than the burst (56.29 against
-54.42 mW), because the gated subtrees take more off the burst's clock
+In run 41 the BIST run draws more in total than the burst (56.40 against
+54.55 mW), because the gated subtrees take more off the burst's clock
 network power than off the BIST run's. Its SRAM power is 3.04 times the
 burst's, as in release 1.0, where the BIST run drew less in total than the
 burst. The BIST power check holds the BIST run to the burst's limits of IR
 drop and current density on the supply grid (BIST run on the supply grid,
-section 2), and to the burst's total power. In run 38 it passed the first
-two and printed OPEN rather than FAIL on total power, 1.87 mW over the
+section 2), and to the burst's total power. In run 41 it passed the first
+two and printed OPEN rather than FAIL on total power, 1.86 mW over the
 burst, because tb/pending holds that rule as open. Release 1.0 passed all
-three. Under the BIST run's activity the static IR drop of run 38 is 0.36%
-(4.31 mV) on VDD and 0.32% (3.88 mV) on VSS, and the worst current density
-is 19.0% of the LEF limit (VDD, Metal1). In release 1.0 these were 0.44%
+three. Under the BIST run's activity the static IR drop of run 41 is 0.39%
+(4.63 mV) on VDD and 0.35% (4.16 mV) on VSS, and the worst current density
+is 21.4% of the LEF limit (VSS, Metal1). In release 1.0 these were 0.44%
 (5.27 mV), 0.35% (4.20 mV) and 24.9% (VDD, Metal1). SRAM power is printed by
 that check and not judged.
 
@@ -270,6 +271,20 @@ the gate passes. The free registers of each branch get the same subtrees
 under a head buffer. Release 1.0 gave every gate a tree of its own from
 where the placer put it.
 
+Run 41 builds these subtrees with the clock-tree flow of ce18c8d
+(ink_renderer specification, sections 9.2 and 9.5). A clock pin whose
+slew exceeds 0.12 ns at the slow corner has its driver sized up, or split
+where the largest driver is not enough, and only a pin still over the
+limit after that gets a buffer of its own. The ECO stage then balances the
+branches again on the extracted routes at the slow corner. In run 41 the
+tree stage gave no clock pin a buffer of its own (7 drivers were sized up
+and 2 split), and the ECO stage sized up 12 clock drivers and gave one
+clock net a pin buffer. The project's own clock-tree check found the
+core_clk registers arriving between 3.233 and 3.679 ns at the slow corner
+(mean 3.450 ns). This register arrival spread of 0.446 ns is within the
+check's limit of 0.6 ns, and is 0.303 ns at the typical corner and
+0.214 ns at the fast corner.
+
 Each port budget of section 4.3 is counted from the rising edge of its clock
 at the block's registers, taken at the mean clock arrival of the registers
 that the ports reach. The arrivals below are counted from the block's clock
@@ -277,25 +292,25 @@ pin and include its tree. A chip flop that exchanges data with the block and
 is clocked at the same moment as these registers sees the budgets unchanged,
 and any difference between the two comes off the budgets. The spread is the
 largest distance of one port register from the mean at the slow corner.
-Each clock has a row for run 38 and one for release 1.0 (run 20).
+Each clock has a row for run 41 and one for release 1.0 (run 20).
 
 =========  ====  ===========  ===========  ===========  ===============  ==============
 Clock      Run   Slow (ns)    Typical      Fast (ns)    Spread, slow     Port registers
                               (ns)                      (ns)
 =========  ====  ===========  ===========  ===========  ===============  ==============
-core_clk   38    3.122        1.984        1.352        0.230            36
+core_clk   41    3.286        2.080        1.413        0.196            36
 core_clk   20    3.257        2.088        1.445        0.307            36
-pen_clk    38    0.928        0.581        0.380        0.037            437
+pen_clk    41    0.926        0.580        0.379        0.036            437
 pen_clk    20    1.033        0.661        0.444        0.054            436
-tck        38    0.658        0.415        0.272        0.043            21
+tck        41    0.702        0.442        0.290        0.026            21
 tck        20    0.883        0.562        0.382        0.008            21
 =========  ====  ===========  ===========  ===========  ===============  ==============
 
-All arrivals are in mode func. In run 38 the core_clk spread is that of
-u_scan.in_level[0], which is clocked before the mean. In release 1.0 it
-was that of g_pair[3].u_merge.read_data_cov[7], which was clocked after the
-mean. No port register of either run is over the 0.5 ns that sign-off
-allows.
+All arrivals are in mode func. In run 41 the core_clk spread is that of
+g_bank[0].u_phase.partial[4], which is clocked after the mean. In release
+1.0 it was that of g_pair[3].u_merge.read_data_cov[7], which was also
+clocked after the mean. No port register of either run is over the 0.5 ns
+that sign-off allows.
 
 4.2 Resets
 ----------
@@ -409,10 +424,10 @@ the capture paths at speed.
 Chains 0 to 6 are clocked by core_clk and chain 7 by pen_clk, so no chain
 crosses a clock domain. Chain n runs from scan_in[n] to scan_out[n]. The
 TAP's registers stay off the chains because the TAP controls the test. The
-chains of run 38 are given below.
+chains of run 41 are given below.
 
 =======  ==========  ============================
-Chain    Clock       Flops, run 38
+Chain    Clock       Flops, run 41
 =======  ==========  ============================
 0        core_clk    1,249
 1        core_clk    1,249
@@ -426,7 +441,7 @@ Chain    Clock       Flops, run 38
 
 The chains hold 9,192 of the block's 9,315 registers. Twelve synchronizer
 first stages are on the chains, none of them at a chain end. A full load of
-the longest chain takes 1,249 shift cycles, 62.45 us at 50 ns. In run 38
+the longest chain takes 1,249 shift cycles, 62.45 us at 50 ns. In run 41
 each chain of the final netlist shifted 0 and 1 through all of its flops.
 
 4.6 Memory BIST
@@ -471,15 +486,18 @@ shares the SRAM tree and the net of its A_CLK pin, because the macros' views
 time A_DOUT from A_CLK alone while the macro runs from A_BIST_CLK under
 BIST. Release 1.0 left A_BIST_CLK on the register tree. The advance is
 internal to the block and needs nothing from the chip beyond the single
-core_clk pin. Its figures on the routed design of run 38 and of release 1.0
-(run 20) are given below.
+core_clk pin. In run 41's flow the ECO stage reduces the advance of an
+SRAM branch that leads its registers by more than 1.08 ns on average on
+the extracted routes, with delay cells at the branch head (ink_renderer
+specification, section 9.5). The figures of the advance on the routed
+design of run 41 and of release 1.0 (run 20) are given below.
 
 =========  ====  ======================  ======================  ======================  ===========
 Corner     Run   A_CLK arrival (ns)      Their registers (ns)    Advance (ns)            Mean (ns)
 =========  ====  ======================  ======================  ======================  ===========
-slow       38    2.122 to 2.235          3.063 to 3.274          0.941 to 1.133          1.022
+slow       41    2.138 to 2.399          3.237 to 3.391          0.975 to 1.149          1.037
 slow       20    2.404 to 2.569          3.015 to 3.710          0.498 to 1.141          0.878
-fast       38    0.952 to 1.040          1.333 to 1.432          0.375 to 0.467          0.413
+fast       41    0.962 to 1.106          1.399 to 1.465          0.359 to 0.461          0.414
 fast       20    1.072 to 1.185          1.340 to 1.665          0.204 to 0.480          0.379
 =========  ====  ======================  ======================  ======================  ===========
 
@@ -519,46 +537,46 @@ The models' port figures beside the flat sign-off figures are in
 referred to the rising edge at the clock pin, with the block's clock tree
 inside it.
 
-The figures of run 38 are given below in ns. Model and Flat are the slow
+The figures of run 41 are given below in ns. Model and Flat are the slow
 corner's, and the last three columns give the model less the flat figure
 at each corner. An input's figures are its setup and hold requirements, and
 an output's are its latest (max) and earliest (min) clock-to-output delays.
 The models are optimistic against the flat analysis at every figure except
-the earliest tdo output, by up to 0.391 ns at slow. Part of each difference
+the earliest tdo output, by up to 0.418 ns at slow. Part of each difference
 is the sg13g2_buf_4 that the flat analysis places on every input, because
 the views are written without the SDC's driving cells.
 
 ============  ========  ===========  ======  ======  ======  ======  ======
 Port          Clock     Check        Model   Flat    Slow    Typ     Fast
 ============  ========  ===========  ======  ======  ======  ======  ======
-pen_valid     pen_clk   setup         1.368   1.621  -0.253  -0.251  -0.253
-pen_valid     pen_clk   hold         -0.029   0.191  -0.220  -0.153  -0.113
-pen_data[0]   pen_clk   setup         0.122   0.359  -0.237  -0.243  -0.249
-pen_data[0]   pen_clk   hold          0.069   0.281  -0.212  -0.149  -0.109
-pix_valid     core_clk  setup        -2.331  -1.963  -0.368  -0.320  -0.299
-pix_valid     core_clk  hold          2.450   2.718  -0.268  -0.189  -0.141
-pix_level[7]  core_clk  setup        -2.270  -1.909  -0.361  -0.312  -0.297
-pix_level[7]  core_clk  hold          2.383   2.644  -0.261  -0.185  -0.140
-tdi           tck       setup         1.264   1.494  -0.230  -0.240  -0.252
-tdi           tck       hold         -0.397  -0.138  -0.259  -0.175  -0.121
-scan_in[0]    core_clk  setup        -2.186  -1.812  -0.374  -0.326  -0.301
-scan_in[0]    core_clk  hold          2.332   2.604  -0.272  -0.192  -0.144
-pen_ready     pen_clk   output, max   2.191   2.471  -0.280  -0.168  -0.102
-pen_ready     pen_clk   output, min   2.170   1.779   0.391   0.251   0.166
-drv_valid     core_clk  output, max   4.130   4.466  -0.336  -0.209  -0.135
-drv_valid     core_clk  output, min   4.121   4.033   0.088   0.057   0.042
-drv_code[3]   core_clk  output, max   4.039   4.371  -0.332  -0.206  -0.133
-drv_code[3]   core_clk  output, min   4.025   3.942   0.083   0.054   0.041
-tdo           tck       output, max   1.351   1.633  -0.282  -0.165  -0.095
-tdo           tck       output, min   1.289   1.416  -0.127  -0.071  -0.036
-scan_out[0]   core_clk  output, max   4.107   4.444  -0.337  -0.211  -0.137
-scan_out[0]   core_clk  output, min   4.096   4.008   0.088   0.058   0.045
+pen_valid     pen_clk   setup         1.351   1.604  -0.253  -0.251  -0.253
+pen_valid     pen_clk   hold         -0.024   0.194  -0.218  -0.152  -0.112
+pen_data[0]   pen_clk   setup         0.138   0.377  -0.239  -0.244  -0.250
+pen_data[0]   pen_clk   hold          0.064   0.275  -0.211  -0.148  -0.109
+pix_valid     core_clk  setup        -2.101  -1.696  -0.405  -0.347  -0.320
+pix_valid     core_clk  hold          2.208   2.522  -0.314  -0.215  -0.158
+pix_level[7]  core_clk  setup        -2.054  -1.655  -0.399  -0.344  -0.318
+pix_level[7]  core_clk  hold          2.161   2.470  -0.309  -0.211  -0.157
+tdi           tck       setup         1.368   1.566  -0.198  -0.224  -0.243
+tdi           tck       hold         -0.487  -0.182  -0.305  -0.198  -0.134
+scan_in[0]    core_clk  setup        -1.854  -1.436  -0.418  -0.354  -0.321
+scan_in[0]    core_clk  hold          1.970   2.282  -0.312  -0.215  -0.158
+pen_ready     pen_clk   output, max   2.172   2.450  -0.278  -0.168  -0.101
+pen_ready     pen_clk   output, min   2.158   1.768   0.390   0.250   0.164
+drv_valid     core_clk  output, max   3.913   4.240  -0.327  -0.203  -0.131
+drv_valid     core_clk  output, min   3.881   3.804   0.077   0.050   0.038
+drv_code[3]   core_clk  output, max   3.822   4.144  -0.322  -0.201  -0.130
+drv_code[3]   core_clk  output, min   3.802   3.729   0.073   0.047   0.036
+tdo           tck       output, max   1.906   2.253  -0.347  -0.204  -0.119
+tdo           tck       output, min   1.892   2.024  -0.132  -0.071  -0.033
+scan_out[0]   core_clk  output, max   4.060   4.395  -0.335  -0.210  -0.136
+scan_out[0]   core_clk  output, min   4.049   3.964   0.085   0.056   0.044
 ============  ========  ===========  ======  ======  ======  ======  ======
 
-5.2 Notes on the views of run 38
+5.2 Notes on the views of run 41
 --------------------------------
 
-The views of run 38 were read for these notes, and show the following
+The views of run 41 were read for these notes, and show the following
 points that the chip must allow for.
 
 - The abstract obstructs Metal1 to TopMetal1 over the outline less the

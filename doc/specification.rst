@@ -1134,6 +1134,16 @@ Last, a subtree whose registers' mean arrival lies more than 0.12 ns
 before the mean of all core_clk registers gets sg13g2_buf_4 delay cells
 ahead of its gate or head, one for each 0.12 ns of its lag.
 
+After the SRAM tree (section 9.4), every clock pin, register, gate or
+SRAM, whose slew exceeds 0.12 ns at the slow corner on placement parasitics
+has its driver sized up, one size at a time from sg13g2_buf_2 to
+sg13g2_buf_16. Pins still over the limit behind an sg13g2_buf_16 move to a
+new sg13g2_buf_16 at their centre, fed from the same net as their driver,
+so that they stay at the same depth of the tree; where every load of the
+net is over the limit, the farther half moves. Only a pin still over the
+limit after that gets an sg13g2_buf_8 beside it, which puts a stage above
+everything below the pin.
+
 Only the tree above the gates and heads, the gates' clock pins and the
 free subtrees switch every cycle. Release 1.0's tree gives
 every gate a tree of its own from where the placer put it. A merge slot's 73
@@ -1190,6 +1200,20 @@ about 1,400 address, data and mask pins failing hold by 0.1 to 0.3 ns, while
 read path from the macro to the read-data register, which has only 1.3 ns
 after the access time (section 11). It shrinks with the cell delays at the
 fast corner, where the hold needs are smaller too.
+
+9.5 Balance after routing
+-------------------------
+
+Routing changes the branches' delays by different amounts, which the
+placement estimates do not show: the channel branches' feeds run over the
+banks. The ECO stage therefore balances the tree again on the extracted
+routes at the slow corner. Each register branch whose mean arrival lies
+more than 0.08 ns before the latest branch's gets sg13g2_buf_4 delay
+cells at its head, as in section 9.1. Each SRAM branch whose macros then
+lead their own registers by more than 1.08 ns on average gets delay cells
+at its head, one for each 0.12 ns of the excess. A clock pin over 0.12 ns
+of slew on the routed parasitics has its driver sized up as in section 9.2,
+and one still over 0.17 ns gets an sg13g2_buf_8 beside it.
 
 10 Power grid
 =============

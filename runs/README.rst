@@ -106,6 +106,15 @@ Run  Record               Commit        Stage      WNS (ns)  TNS      Hold      
 39   README.rst           5f45273 on    release    +0.061    0        +0.068    0         0      1,226,719 um2
                           run 38's      bars
                           build
+40   clock_tree.rst       ce18c8d's     sign-off   -0.040    -0.040   +0.047    0         0      1,224,335 um2
+                          tree in a     (three
+                          scratch       checks)
+                          clone
+40b  clock_tree.rst       ECO stages    final      +0.055    0        +0.047    0         0      1,224,422 um2
+                          of ce18c8d    report
+                          on run 40
+41   clock_tree.rst       ce18c8d,      sign-off   +0.055    0        +0.047    0         0      1,224,422 um2
+                          clean clone   (PASS)
 ===  ===================  ============  =========  ========  =======  ========  ========  =====  ==============
 
 Runs 21 and 22 were started together from one commit on one machine, and so
@@ -132,7 +141,14 @@ read, which failed sign-off on setup alone, and run 38 a clean run of
 (runs/phase15.rst). Run 39 is ``signoff run --release`` at 5f45273 on run
 38's build folder, with run 38's record committed as runs/signoff.csv. It
 printed ``SIGNOFF PASS ink_renderer: 30 passed``
-(runs/run39_release_report.txt), so 5f45273 is release 1.2. The tree-stage trials of
+(runs/run39_release_report.txt), so 5f45273 is release 1.2. Run 40 built
+ce18c8d's tree in a scratch clone on run 38's placement and routed it,
+with the ECO's routed balance but not its clock sizing or the new chain
+rule, and only sign-off's slack, clocks and electrical checks ran on it;
+run 40b took its routed database through the ECO and ECO fix stages of
+ce18c8d, and run 41 is a clean run of ce18c8d, which printed ``SIGNOFF
+PASS ink_renderer: 29 passed`` and ``own-checks: 0 of 9 failed``
+(runs/clock_tree.rst, section 9). The tree-stage trials of
 runs/clock_tree.rst, section 8.2, are not numbered runs. Runs 21, 22 and 27 have release
 1.0's tree. Runs 23 to 26 and 28 have the leaf-driver tree of section 9 of
 the specification, and runs 23 and 24 stopped at the tree stage's check of
@@ -140,7 +156,7 @@ the constraints with four registers unclocked (runs/clock_tree.rst). Runs 27
 and 28 went as far as the repaired tree only, and give the flow's own
 figures there.
 
-Runs 5, 8 to 10, 12 to 18, 20 to 22, 25, 26, 29, 30, 34, 35, 37 and 38 give sign-off's figures (runs 16b, 18b and 19b only
+Runs 5, 8 to 10, 12 to 18, 20 to 22, 25, 26, 29, 30, 34, 35, 37, 38 and 41 give sign-off's figures (runs 16b, 18b, 19b and 40 only
 their clocks, slack and electrical checks) (TNS is the sum of the misses as
 sign-off prints it; hold is the worst of every mode and corner). Run 6 and
 7 give the flow's own figures after the clock tree. Run 8 is at the

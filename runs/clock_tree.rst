@@ -1,5 +1,5 @@
 .. ============================================================================
-.. clock_tree.rst : the core_clk tree rebuilt for power and skew, runs 20 to 26
+.. clock_tree.rst : the core_clk tree rebuilt for power and skew, runs 20 to 41
 .. ============================================================================
 
 ===========================
@@ -393,3 +393,185 @@ that default through the tree stage with run 21's databases
 nets 0.41 um apart, which the kit's extraction deck reads as one contact
 (runs/lvs_short.rst). With the router's cut margin, the gated subtrees are
 the default again in e46237f, whose clean runs are runs 34 and 35.
+
+9 Spread after the phase-15 mend
+================================
+
+9.1 Cause
+---------
+
+With the RTL of 806d900 and 3e4405e the same tree spread the core_clk
+registers by 0.767 ns at slow (run 38), against 0.619 ns in run 34. The
+figures below come from runs/clock_arrivals.tcl on run 38's databases
+(placement estimates up to the repaired tree, the final SPEF at slow
+after routing), whose output is runs/clock_arrivals_r38_r41.txt.
+
+=====================================================  ========  ==========================
+Stage of run 38                                        Spread    Latest registers
+=====================================================  ========  ==========================
+Tree builder and subtree balance (4_1_cts_tree)        0.394 ns  u_bank_ctrl.u_request_gate
+                                                                 copy, 3.363 ns
+Pin buffers, SRAM tree and repair (4_cts)              0.530 ns  the same copy, 3.663 ns
+Final layout                                           0.767 ns  the same copy, 3.785 ns
+=====================================================  ========  ==========================
+
+Two steps lost the balance.
+
+- The pin slew step of the SRAM stage gave 31 clock pins over 0.12 ns a
+  buffer of their own. Among them were the clock pins of 15 gates and
+  gate copies of u_bank_ctrl, u_scan and pair 0's merge slots, which the new placement put 430 to 460 um from their
+  buffer on channel 0's tree (0.17 to 0.23 ns of slew), and 16 registers
+  behind two sg13g2_buf_4 leaves just over the limit. (A rebuild of run
+  34's commit e46237f through the tree stage gave 16 pin buffers, all on
+  gates, at 0.147 to 0.190 ns.) Each buffer puts a stage above everything
+  below its pin, and its input still sees the long wire:
+  u_bank_ctrl.u_request_gate's copy went from 3.363 to 3.663 ns. Six
+  subtrees behind a pin buffer arrived after 3.513 ns, the latest register
+  of any subtree without one.
+- Routing moved the branches apart. The channel branches' feeds, which
+  cross the banks, came out slower than the placement estimate, and the
+  south, middle and north branches faster:
+
+  ===========  ===================  ===================
+  Branch       Mean, repaired tree  Mean, final layout
+  ===========  ===================  ===================
+  channel_0    3.307 ns             3.357 ns
+  channel_1    3.391 ns             3.429 ns
+  channel_2    3.247 ns             3.214 ns
+  channel_3    3.392 ns             3.374 ns
+  middle       3.328 ns             3.226 ns
+  north        3.291 ns             3.167 ns
+  south        3.274 ns             3.135 ns
+  ===========  ===================  ===================
+
+  The means lay 0.15 ns apart after the tree and 0.29 ns apart routed, and
+  no step balanced them again. Global-route parasitics do not predict it
+  either: on run 38's global route the channel branches read 0.17 to
+  0.29 ns later than routed, the others 0.10 to 0.11 ns.
+
+9.2 Mend
+--------
+
+ce18c8d changes three stages (specification, sections 9.2 and 9.5).
+
+- SRAM stage: the driver of each clock pin over 0.12 ns is sized up a
+  size a round, from sg13g2_buf_2 to sg13g2_buf_16. Pins still over the
+  limit behind an sg13g2_buf_16 move to a new sg13g2_buf_16 at their
+  centre, fed from the driver's input, so that they keep their depth; only
+  what is left gets a pin buffer.
+- ECO stage, on the extracted routes at slow: the register branches are
+  balanced again with delay cells at their heads, towards the latest
+  branch; an SRAM branch whose macros then lead their registers by more
+  than 1.08 ns gets delay cells at its head; and clock drivers over
+  0.12 ns are sized up before the ECO's own pin buffers.
+- ECO fix stage: a buffer chain's removal is bounded by the hold slack of
+  the paths through the chain, not by the endpoint's, and repeats up to
+  three rounds. The chain on g_bank[3].u_overlay A_DIN[54] (50 buffers)
+  has its endpoint's hold path enter beside the chain at a nor3: 0.206 ns
+  at the endpoint, which allowed one buffer, against 0.484 ns through the
+  chain.
+
+9.3 Trials
+----------
+
+Run 40 was a scratch clone: the tree stages of ce18c8d's tree at four
+threads on run 38's placement, global and detailed route at four threads,
+and the ECO and ECO fix at eight threads with the ECO's routed branch and
+SRAM balance but without the ECO's clock sizing and with the old chain
+rule. Run 40b took run 40's routed database through the ECO and ECO fix
+of ce18c8d at four threads. The figures are the flow's and the own
+clock-tree check's, and for run 40 also sign-off's electrical, slack and
+clocks checks.
+
+================================================  ====================  ====================
+Figure                                            Run 40                Run 40b
+================================================  ====================  ====================
+Pin buffers at the tree stage                     0 (7 drivers sized    as run 40
+                                                  up, 2 split)
+Spread after the repaired tree (4_cts)            0.388 ns              as run 40
+ECO: branch delay cells, SRAM branch cells        9, 4                  9, 4
+ECO: clock drivers sized up, clock pin buffers    not run, 1            12, 1
+Spread at slow / typical / fast, final            0.523 / 0.351 /       0.446 / 0.303 /
+                                                  0.240 ns              0.214 ns
+Register clock pins over 0.12 ns at slow          72                    0
+Mean SRAM advance at slow, final                  1.041 ns              1.037 ns
+Setup at slow, flow's final report                -0.040 ns (sign-off   +0.055 ns
+                                                  -0.040 ns, one
+                                                  endpoint)
+Hold, flow's final report (fast)                  +0.047 ns             +0.047 ns
+================================================  ====================  ====================
+
+Run 40's setup miss was the A_DIN[54] chain above: the ECO fix stage
+removed one buffer of 50. Sign-off's electrical check passed there with
+two antenna diodes on a full clock net, since it counts diodes as
+capacitance and not as fanout.
+
+9.4 Build
+---------
+
+Run 41 is a clean run of ce18c8d, ``make signoff SIGNOFF_FLAGS=--record``
+(THREADS 8) in a clean clone with an empty build folder, then ``make
+handoff``. Its placement equals run 38's, and every database from the
+tree to the final layout equals run 40's and run 40b's byte for byte,
+though those stages ran at four threads there. It printed::
+
+    SIGNOFF PASS ink_renderer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    clock-tree: pass, slow register arrival spread 0.446 ns against 0.600 ns
+    power-groups: pass, clock tree and gates 13.81 mW against 14.00
+    power-groups: pass, total 54.55 mW against 55.00
+    bist-power: OPEN total power      56.40 mW against the burst's 54.55 mW, margin -1.86 mW (pending row bist_total_power)
+    own-checks: 0 of 9 failed
+    handoff: 13 passed, 0 failed
+
+The table compares it with run 38 (release 1.2). Sign-off gives timing,
+power, IR drop and cells, scripts/clock_tree_figures.tcl the arrivals on
+the final SPEF, runs/clock_arrivals.tcl the branch means, and
+scripts/power_groups.py the power groups.
+
+===============================================  ==========================  ==========================
+Figure                                           Run 38 (3e4405e)            Run 41 (ce18c8d)
+===============================================  ==========================  ==========================
+Clock pins given a buffer, tree stage and ECO    31 and 2                    0 and 1
+Spread after the repaired tree (4_cts)           0.530 ns                    0.388 ns
+Branch means at slow, final                      3.135 to 3.429 ns           3.383 to 3.520 ns
+Register arrival at slow (min, mean, max)        3.019, 3.278, 3.785 ns      3.233, 3.450, 3.679 ns
+Spread at slow, typical, fast                    0.767, 0.547, 0.404 ns      0.446, 0.303, 0.214 ns
+Register clock pins over 0.12 ns at slow         26                          0
+Sign-off's clock skew figure                     0.730 ns                    0.425 ns
+Clock pin slew at typical                        81.8 ps                     75.5 ps
+Port register skew (slow, fast)                  0.230, 0.162 ns             0.196, 0.120 ns
+Mean SRAM advance at slow, after tree and final  1.022, 1.023 ns             1.008, 1.037 ns
+Setup, func and mbist (slow, typical, fast)      +0.061, +2.639, +3.122 ns   +0.055, +2.661, +3.135 ns
+Setup, shift (slow, typical, fast)               +11.84, +17.17, +20.16 ns   +11.69, +17.06, +20.09 ns
+Hold, every mode (slow, typical, fast)           +0.207, +0.131, +0.068 ns   +0.198, +0.103, +0.047 ns
+Clock tree and gates at the burst                13.69 mW                    13.81 mW
+Total power at the burst, under BIST             54.42, 56.29 mW             54.55, 56.40 mW
+IR drop at the burst, under BIST                 0.326%, 0.359%              0.354%, 0.386%
+Current density, burst and BIST                  18.5% and 19.0%             20.9% and 21.4%
+sg13g2_buf_16 in the design, hold cells          139, 609                    149, 463
+Standard cells and their area                    76,946, 1,226,719 um2       76,790, 1,224,422 um2
+Wire length                                      4.5995 m                    4.6008 m
+===============================================  ==========================  ==========================
+
+
+9.5 Targets
+-----------
+
+=====================================  ========  ==========  =========================================================
+Target                                 Bar       Run 41      Cause of a miss
+=====================================  ========  ==========  =========================================================
+Register arrival spread at slow        0.6 ns    0.446 ns    met
+Clock tree and gates at the burst      14 mW     13.81 mW    met
+Total power at the burst               55 mW     54.55 mW    met
+BIST total power at most the burst's   54.55 mW  56.40 mW    as in section 8.5; 1.86 mW over the burst, against 1.87
+                                                             in run 38
+=====================================  ========  ==========  =========================================================
+
+The spread row in tb/pending is gone. The ECO's delay cells raised the
+mean register arrival at slow by 0.17 ns, and the clock network with its
+delay cells and larger drivers draws 0.12 mW more at the burst. Hold at fast fell from +0.068 to +0.047 ns
+and setup at slow from +0.061 to +0.055 ns. The mean SRAM advance rose
+from 1.023 to 1.037 ns, within the 1.0 +/- 0.08 ns of the specification,
+and the two waveform tables' macros lead their registers by 1.131 and
+1.152 ns, since their branch read 1.084 ns in the ECO, inside the
+tolerance. Run 41 was not repeated.
