@@ -91,18 +91,18 @@ dict for {name mean} $means {
 # Clock pin slew
 # ============================================================================
 
-# The tree builder left nets that reach a sink far from its buffer (an
-# SRAM pin 1 mm away, a gate 450 um away), and some subtree leaves come out
-# over the limit once their registers are placed. Sign-off bounds clock pin
-# slew at 150 ps at the typical corner, and the flow at clock_pin_slew at
-# the slow corner. A buffer beside such a pin adds a stage below it, and in
-# run 38 the 15 clock gates and 16 registers that got one were the latest
-# of the tree by up to 0.3 ns. So the driver of each pin over the limit is
-# first sized up, a size a round. Pins still over it behind a driver of the
-# largest size move to a new buffer of that size at their centre, fed from
-# the driver's own input, so that they keep their depth in the tree; where
-# every load of the net is over, the farther half moves. Only a pin still
-# over the limit after that, or one behind a clock gate, gets a buffer
+# The tree builder left nets that reach a sink far from its buffer (an SRAM
+# pin 1 mm away, a gate 450 um away), and some subtree leaves come out over
+# the limit once their registers are placed. Sign-off bounds clock pin slew
+# at 150 ps at the typical corner, and the flow at clock_pin_slew at the
+# slow corner. A buffer beside such a pin puts a stage above everything
+# below it, and its input still sees the long wire, so its registers come
+# out the latest of the tree. The driver of each pin over the limit is first
+# sized up instead, a size a round. Pins still over it behind a driver of
+# the largest size move to a new buffer of that size at their centre, fed
+# from the driver's own input, so that they keep their depth in the tree;
+# where every load of the net is over, the farther half moves. Only a pin
+# still over the limit after that, or one behind a clock gate, gets a buffer
 # beside it.
 set slew_pins [concat [get_pins -hierarchical */CLK] $sram_clock_pins]
 

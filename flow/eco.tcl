@@ -44,14 +44,12 @@ if {$violations} {
 
 global_route -start_incremental
 
-# The branches were balanced on placement estimates. Routed, the channel
-# branches' feeds over the banks came out slower than estimated and the
-# others faster, so in run 38 the branches' register means lay 0.29 ns
-# apart at slow against 0.15 ns after the tree, and the spread grew from
-# 0.53 to 0.77 ns. The branches are balanced again on the extracted routes,
-# as at the tree stage, and an SRAM branch whose macros now lead their
-# registers by more than the advance and its tolerance gets delay cells too.
-# The new cells' nets are short and have no parasitics until routed.
+# The branches were balanced on placement estimates, and routing changes
+# their delays by different amounts: the channel branches' feeds run over
+# the banks. They are balanced again on the extracted routes, as at the
+# tree stage, and an SRAM branch whose macros then lead their registers by
+# more than the advance and its tolerance gets delay cells too. The new
+# cells' nets are short and have no parasitics until routed.
 source [file join [file dirname [info script]] clock_trunk.tcl]
 source [file join [file dirname [info script]] clock_advance.tcl]
 balance_branches [built_branches] {} slow eco_

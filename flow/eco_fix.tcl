@@ -50,8 +50,8 @@ proc chain_buffers {path_end} {
 
 # Every path through a chain enters at its first buffer, so the hold slack
 # through the chain's last buffer bounds what the removal may take. The
-# endpoint's own hold path can come in beside the chain (run 40: 0.206 ns
-# at the endpoint, which allowed one of 50 buffers) and is not changed.
+# endpoint's own hold path can come in beside the chain, and a removal
+# leaves it as it is.
 # Each path end is read out before any hold query: a later find_timing_paths
 # frees the path ends of the earlier one, and reading one after that ended
 # in a segmentation fault in sta::Path::vertex (run 19, two endpoints under

@@ -33,8 +33,10 @@ request, which the engine applies as a change of its own. A visit at phase
 that d.
 
 The project's bench is locked and its runs pass on both RTL versions. The
-sweep case is tests/lock/protocol_sweep.patch, run through signoff's bench
-check on a patched copy by tests/lock/run_patched.sh.
+sweep case was tests/lock/protocol_sweep.patch, run through signoff's bench
+check on a patched copy by tests/lock/run_patched.sh. Since cd475fd it is
+the last case of the locked bench's protocol run, and the patch and its
+runner are gone.
 
 ================================  ===========================  ===========================
 Patched protocol run              163be40 (before)             806d900 (after)
