@@ -28,9 +28,9 @@ power of bist-power printed OPEN on its tb/pending row), and ``make
 handoff`` printed ``handoff: 13 passed, 0 failed``. The worst setup slack
 is +0.055 ns at the slow corner.
 
-The release sign-off of run 41 (``signoff run --release`` with its record
-compared) has not been run, because the release commit that will carry
-these notes does not exist yet.
+Run 43, a clean run of commit 10434de, which rewrote only comments of that
+flow, gave the same stage results and sign-off figures as run 41, so every
+figure here holds for both.
 
 Release 1.0 is commit 925cbf5 on main, signed off by run 20, a clean run of
 603fe5b. The tables of power, IR drop, current density and clock arrivals

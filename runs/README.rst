@@ -115,6 +115,11 @@ Run  Record               Commit        Stage      WNS (ns)  TNS      Hold      
                           on run 40
 41   clock_tree.rst       ce18c8d,      sign-off   +0.055    0        +0.047    0         0      1,224,422 um2
                           clean clone   (PASS)
+42   README.rst           01c837f on    release    n/a       n/a      n/a       n/a       n/a    n/a
+                          run 41's      (stopped)
+                          build
+43   clock_tree.rst       10434de,      sign-off   +0.055    0        +0.047    0         0      1,224,422 um2
+                          clean clone   (PASS)
 ===  ===================  ============  =========  ========  =======  ========  ========  =====  ==============
 
 Runs 21 and 22 were started together from one commit on one machine, and so
@@ -148,7 +153,11 @@ rule, and only sign-off's slack, clocks and electrical checks ran on it;
 run 40b took its routed database through the ECO and ECO fix stages of
 ce18c8d, and run 41 is a clean run of ce18c8d, which printed ``SIGNOFF
 PASS ink_renderer: 29 passed`` and ``own-checks: 0 of 9 failed``
-(runs/clock_tree.rst, section 9). The tree-stage trials of
+(runs/clock_tree.rst, section 9). Run 42, ``signoff run --release`` at
+01c837f on run 41's build folder, was stopped within a minute of its start
+when 10434de rewrote the flow's new comments, and run 43 is a clean run of
+10434de, equal to run 41 in every stage result and in every sign-off
+figure but a run time (runs/repeat_r41_r43.txt). The tree-stage trials of
 runs/clock_tree.rst, section 8.2, are not numbered runs. Runs 21, 22 and 27 have release
 1.0's tree. Runs 23 to 26 and 28 have the leaf-driver tree of section 9 of
 the specification, and runs 23 and 24 stopped at the tree stage's check of
@@ -156,7 +165,7 @@ the constraints with four registers unclocked (runs/clock_tree.rst). Runs 27
 and 28 went as far as the repaired tree only, and give the flow's own
 figures there.
 
-Runs 5, 8 to 10, 12 to 18, 20 to 22, 25, 26, 29, 30, 34, 35, 37, 38 and 41 give sign-off's figures (runs 16b, 18b, 19b and 40 only
+Runs 5, 8 to 10, 12 to 18, 20 to 22, 25, 26, 29, 30, 34, 35, 37, 38, 41 and 43 give sign-off's figures (runs 16b, 18b, 19b and 40 only
 their clocks, slack and electrical checks) (TNS is the sum of the misses as
 sign-off prints it; hold is the worst of every mode and corner). Run 6 and
 7 give the flow's own figures after the clock tree. Run 8 is at the

@@ -513,7 +513,11 @@ Run 41 is a clean run of ce18c8d, ``make signoff SIGNOFF_FLAGS=--record``
 (THREADS 8) in a clean clone with an empty build folder, then ``make
 handoff``. Its placement equals run 38's, and every database from the
 tree to the final layout equals run 40's and run 40b's byte for byte,
-though those stages ran at four threads there. It printed::
+though those stages ran at four threads there. Run 43, a clean run of
+10434de, which rewrote only the new comments, equals run 41 in every
+stage result and in every sign-off figure but the RTL simulation's run
+time (runs/repeat_r41_r43.txt). Run 41
+printed::
 
     SIGNOFF PASS ink_renderer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     clock-tree: pass, slow register arrival spread 0.446 ns against 0.600 ns
@@ -574,4 +578,4 @@ and setup at slow from +0.061 to +0.055 ns. The mean SRAM advance rose
 from 1.023 to 1.037 ns, within the 1.0 +/- 0.08 ns of the specification,
 and the two waveform tables' macros lead their registers by 1.131 and
 1.152 ns, since their branch read 1.084 ns in the ECO, inside the
-tolerance. Run 41 was not repeated.
+tolerance. Run 43 repeated run 41 exactly.

@@ -17,13 +17,16 @@ and no shape.
 
 ## Status
 
-The design on main is **signed off** by run 41 as release candidate 1.3, whose RTL is that of 3e4405e and
-whose flow is that of ce18c8d. Run 41, `make signoff SIGNOFF_FLAGS=--record` (THREADS defaulting to 8) in a
-clean clone of ce18c8d with an empty build folder, printed `SIGNOFF PASS ink_renderer: 29 passed; not
-applicable: frozen, rebuilt, levels, faults, record` and `own-checks: 0 of 9 failed`, and `make handoff`
-read back 13 of 13 views (`runs/run41_signoff_report.txt`). The release bars (`signoff run --release` with run 41's record, committed here as `runs/signoff.csv`) are
-run at this commit and recorded in the next. The worst setup slack is +0.055 ns
-at the slow corner, and the worst hold slack +0.047 ns at the fast corner.
+The design on main is **signed off** as release candidate 1.3, whose RTL is that of 3e4405e and whose flow
+is that of 10434de, which changes only comments of the flow of ce18c8d. Run 43, `make signoff
+SIGNOFF_FLAGS=--record` (THREADS defaulting to 8) in a clean clone of 10434de with an empty build folder,
+printed `SIGNOFF PASS ink_renderer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` and
+`own-checks: 0 of 9 failed`, and `make handoff` read back 13 of 13 views (`runs/run43_signoff_report.txt`).
+Its stage results equal those of run 41, the clean run of ce18c8d, file for file and in every sign-off
+figure but the RTL simulation's run time (`runs/repeat_r41_r43.txt`), so the figures below name run 41. The release bars (`signoff run
+--release` with run 43's record, committed here as `runs/signoff.csv`) are run at this commit and recorded
+in the next. The worst setup slack is +0.055 ns at the slow corner, and the worst hold slack +0.047 ns at
+the fast corner.
 
 Release 1.3 meets the three own targets: the core_clk register arrival spread at slow is 0.446 ns against
 0.6, the clock tree and gates draw 13.81 mW at the fast-ink burst against 14, and the block draws 54.55 mW
@@ -42,20 +45,20 @@ RTL of 3e4405e or the flow of ce18c8d.
 The layout pictures are `runs/routed_r41_small.png` (release 1.3), `runs/routed_r38_small.png` (release
 1.2), `runs/routed_r34_small.png` (release 1.1), `runs/routed_r21_small.png` (release 1.0's tree, run 21)
 and `runs/routed_r25_small.png` (leaf drivers). The clock net pictures are `runs/clock_r20.png`,
-`runs/clock_r25.png` and `runs/clock_r29.png`. The report excerpts are `runs/run41_signoff_report.txt`,
+`runs/clock_r25.png` and `runs/clock_r29.png`. The report excerpts are `runs/run43_signoff_report.txt`, `runs/run41_signoff_report.txt`,
 `runs/run38_signoff_report.txt`, `runs/run39_release_report.txt`, `runs/run34_signoff_report.txt` and
 `runs/run21_signoff_report.txt`.
 
-The flow repeats exactly at a fixed thread count (`runs/repeatability.rst`). Run 41 was not repeated as such,
-but its databases equal those of runs 40 and 40b byte for byte at every stage from the tree to the final
-layout, though those were built at four threads from run 38's placement, which equals run 41's. The
+The flow repeats exactly at a fixed thread count (`runs/repeatability.rst`). Run 43 repeated run 41
+exactly, and runs 40 and 40b, built at four threads from run 38's placement, gave the same databases from
+the tree to the final layout. The
 testbench is in the lock (`signoff lock` passes), and the open items stand in `tb/pending`. make's THREADS
 default is 8, the count at which the design is signed off, so a plain `make signoff` is the release recipe.
 
 **RTL freeze** was declared at commit 832b8c2. The RTL changed since in 806d900 and 3e4405e, for a late
 waveform start at a pixel's phase-15 visit and for pen FIFO words read before a pointer qualified them
 (`runs/phase15.rst`), with their reasons in the commit messages. 3e4405e is the RTL of release 1.3, and the
-flow changed for it in ce18c8d (`runs/clock_tree.rst`, section 9). An RTL change needs a reason from a
+flow changed for it in ce18c8d (`runs/clock_tree.rst`, section 9), whose comments 10434de rewrote. An RTL change needs a reason from a
 report, a review or a failing test, written in its commit message.
 
 Where the sign-off command leaves a check to the project, the project's own scripts stand in: the scan
@@ -111,7 +114,7 @@ SIGNOFF_FLAGS=--record` in a clean clone of ce18c8d, followed by `make handoff`.
 | DRC, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean |
 | Hand-off views read back | every view | 13 of 13 | 13 of 13 |
 | Release bars (`signoff run --release`) | nothing open | run at this commit, recorded in the next | `SIGNOFF PASS ink_renderer: 30 passed` (record compared, run 39) |
-| Repeat of a clean run | identical | every database from the tree to the final layout equal to runs 40 and 40b's, built at four threads | not repeated |
+| Repeat of a clean run | identical | run 43 (10434de) equal to run 41 at every stage and in 115 of 116 sign-off figures (the other a run time) | not repeated |
 
 ## Known weaknesses
 
@@ -213,8 +216,8 @@ The test command, which CI runs, is:
 It runs the model's self-test, `signoff run signoff/ink_renderer.toml --only lock,design,bench,coverage,mutants`,
 the flow through detailed placement (with the chains stitched), the floorplan and scan target check, and
 `signoff run --early` on the placed database, and ends with a count of passed and failed checks.
-A run of `.ci/run` in a clean clone of ce18c8d with HOME unset and CI_THREADS=4 ended `ci: 5 passed, 0
-failed` about 11 minutes after its start (the log's last write), beside run 41.
+A run of `.ci/run` in a clean clone of 10434de with HOME unset and CI_THREADS=4 ended `ci: 5 passed, 0
+failed` in 662 s, beside run 43.
 Other targets:
 
 | Target | Does |
