@@ -30,7 +30,10 @@ is +0.055 ns at the slow corner.
 
 Run 43, a clean run of commit 10434de, which rewrote only comments of that
 flow, gave the same stage results and sign-off figures as run 41, so every
-figure here holds for both.
+figure here holds for both. On run 43's build folder, ``signoff run
+--release`` at commit f3266d4, release 1.3, printed ``SIGNOFF PASS
+ink_renderer: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+with run 43's record compared.
 
 Release 1.0 is commit 925cbf5 on main, signed off by run 20, a clean run of
 603fe5b. The tables of power, IR drop, current density and clock arrivals

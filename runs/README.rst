@@ -120,6 +120,9 @@ Run  Record               Commit        Stage      WNS (ns)  TNS      Hold      
                           build
 43   clock_tree.rst       10434de,      sign-off   +0.055    0        +0.047    0         0      1,224,422 um2
                           clean clone   (PASS)
+44   README.rst           f3266d4 on    release    +0.055    0        +0.047    0         0      1,224,422 um2
+                          run 43's      bars
+                          build
 ===  ===================  ============  =========  ========  =======  ========  ========  =====  ==============
 
 Runs 21 and 22 were started together from one commit on one machine, and so
@@ -157,7 +160,10 @@ PASS ink_renderer: 29 passed`` and ``own-checks: 0 of 9 failed``
 01c837f on run 41's build folder, was stopped within a minute of its start
 when 10434de rewrote the flow's new comments, and run 43 is a clean run of
 10434de, equal to run 41 in every stage result and in every sign-off
-figure but a run time (runs/repeat_r41_r43.txt). The tree-stage trials of
+figure but a run time (runs/repeat_r41_r43.txt). Run 44 is ``signoff run --release`` at f3266d4 on
+run 43's build folder, with run 43's record committed as runs/signoff.csv.
+It printed ``SIGNOFF PASS ink_renderer: 30 passed``
+(runs/run44_release_report.txt), so f3266d4 is release 1.3. The tree-stage trials of
 runs/clock_tree.rst, section 8.2, are not numbered runs. Runs 21, 22 and 27 have release
 1.0's tree. Runs 23 to 26 and 28 have the leaf-driver tree of section 9 of
 the specification, and runs 23 and 24 stopped at the tree stage's check of

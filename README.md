@@ -17,37 +17,36 @@ and no shape.
 
 ## Status
 
-The design on main is **signed off** as release candidate 1.3, whose RTL is that of 3e4405e and whose flow
-is that of 10434de, which changes only comments of the flow of ce18c8d. Run 43, `make signoff
+The design on main is **signed off** as release 1.3 (commit f3266d4), whose RTL is that of 3e4405e and whose
+flow is that of 10434de, which changes only comments of the flow of ce18c8d. Run 43, `make signoff
 SIGNOFF_FLAGS=--record` (THREADS defaulting to 8) in a clean clone of 10434de with an empty build folder,
 printed `SIGNOFF PASS ink_renderer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` and
 `own-checks: 0 of 9 failed`, and `make handoff` read back 13 of 13 views (`runs/run43_signoff_report.txt`).
-Its stage results equal those of run 41, the clean run of ce18c8d, file for file and in every sign-off
-figure but the RTL simulation's run time (`runs/repeat_r41_r43.txt`), so the figures below name run 41. The release bars (`signoff run
---release` with run 43's record, committed here as `runs/signoff.csv`) are run at this commit and recorded
-in the next. The worst setup slack is +0.055 ns at the slow corner, and the worst hold slack +0.047 ns at
-the fast corner.
+Its stage results equal those of run 41, the clean run of ce18c8d, file for file and in every sign-off figure
+but the RTL simulation's run time (`runs/repeat_r41_r43.txt`), so the figures below name run 41. On run 43's
+build folder at f3266d4, `signoff run --release` with the committed `runs/signoff.csv` (run 43's record)
+printed `SIGNOFF PASS ink_renderer: 30 passed; not applicable: frozen, rebuilt, levels, faults` (run 44,
+`runs/run44_release_report.txt`). The commits after f3266d4 change records and documents only. The worst setup
+slack is +0.055 ns at the slow corner, and the worst hold slack +0.047 ns at the fast corner.
 
-Release 1.3 meets the three own targets: the core_clk register arrival spread at slow is 0.446 ns against
-0.6, the clock tree and gates draw 13.81 mW at the fast-ink burst against 14, and the block draws 54.55 mW
-against 55. It misses one rule of the specification, which stands in `tb/pending` as `bist_total_power`:
-the BIST run draws more than the burst (56.40 against 54.55 mW). IR drop and current density under BIST
-pass. No ECO script or metal patch of an earlier layout exists besides the flow's own ECO stages, so none
-is kept.
+Release 1.3 meets the three own targets: the core_clk register arrival spread at slow is 0.446 ns against 0.6,
+the clock tree and gates draw 13.81 mW at the fast-ink burst against 14, and the block draws 54.55 mW against
+55. It misses one rule of the specification, which stands in `tb/pending` as `bist_total_power`: the BIST run
+draws more than the burst (56.40 against 54.55 mW). IR drop and current density under BIST pass. No ECO script
+or metal patch of an earlier layout exists besides the flow's own ECO stages, so none is kept.
 
-Earlier releases (`runs/README.rst`): release 1.2 is
-commit 5f45273 (runs 38 and 39), release 1.1 commit 357d982 (runs 34 and 36) and release 1.0 commit 925cbf5
-(run 20). This repository has no tag for any of them. Release 1.0's tree is the flow variant
-`flow/overrides/gate_trees.tcl`, last signed off by run 21 (0e8c681), and run 25's leaf drivers are the
-variant `flow/overrides/clock_leaves.tcl` (`runs/clock_tree.rst`). Neither variant was rebuilt with the
-RTL of 3e4405e or the flow of ce18c8d.
+Earlier releases (`runs/README.rst`): release 1.2 is commit 5f45273 (runs 38 and 39), release 1.1 commit
+357d982 (runs 34 and 36) and release 1.0 commit 925cbf5 (run 20). This repository has no tag for any of them.
+Release 1.0's tree is the flow variant `flow/overrides/gate_trees.tcl`, last signed off by run 21 (0e8c681),
+and run 25's leaf drivers are the variant `flow/overrides/clock_leaves.tcl` (`runs/clock_tree.rst`). Neither
+variant was rebuilt with the RTL of 3e4405e or the flow of ce18c8d.
 
-The layout pictures are `runs/routed_r41_small.png` (release 1.3), `runs/routed_r38_small.png` (release
-1.2), `runs/routed_r34_small.png` (release 1.1), `runs/routed_r21_small.png` (release 1.0's tree, run 21)
-and `runs/routed_r25_small.png` (leaf drivers). The clock net pictures are `runs/clock_r20.png`,
-`runs/clock_r25.png` and `runs/clock_r29.png`. The report excerpts are `runs/run43_signoff_report.txt`, `runs/run41_signoff_report.txt`,
-`runs/run38_signoff_report.txt`, `runs/run39_release_report.txt`, `runs/run34_signoff_report.txt` and
-`runs/run21_signoff_report.txt`.
+The layout pictures are `runs/routed_r41_small.png` (release 1.3), `runs/routed_r38_small.png` (release 1.2),
+`runs/routed_r34_small.png` (release 1.1), `runs/routed_r21_small.png` (release 1.0's tree, run 21) and
+`runs/routed_r25_small.png` (leaf drivers). The clock net pictures are `runs/clock_r20.png`,
+`runs/clock_r25.png` and `runs/clock_r29.png`. The report excerpts are `runs/run44_release_report.txt`,
+`runs/run43_signoff_report.txt`, `runs/run41_signoff_report.txt`, `runs/run38_signoff_report.txt`,
+`runs/run39_release_report.txt`, `runs/run34_signoff_report.txt` and `runs/run21_signoff_report.txt`.
 
 The flow repeats exactly at a fixed thread count (`runs/repeatability.rst`). Run 43 repeated run 41
 exactly, and runs 40 and 40b, built at four threads from run 38's placement, gave the same databases from
@@ -58,8 +57,8 @@ default is 8, the count at which the design is signed off, so a plain `make sign
 **RTL freeze** was declared at commit 832b8c2. The RTL changed since in 806d900 and 3e4405e, for a late
 waveform start at a pixel's phase-15 visit and for pen FIFO words read before a pointer qualified them
 (`runs/phase15.rst`), with their reasons in the commit messages. 3e4405e is the RTL of release 1.3, and the
-flow changed for it in ce18c8d (`runs/clock_tree.rst`, section 9), whose comments 10434de rewrote. An RTL change needs a reason from a
-report, a review or a failing test, written in its commit message.
+flow changed for it in ce18c8d (`runs/clock_tree.rst`, section 9), whose comments 10434de rewrote. An RTL
+change needs a reason from a report, a review or a failing test, written in its commit message.
 
 Where the sign-off command leaves a check to the project, the project's own scripts stand in: the scan
 shift simulation (`scripts/scan_shift.sh`), the four-state simulation (`scripts/xcheck.sh`), the TAP and
@@ -113,7 +112,7 @@ SIGNOFF_FLAGS=--record` in a clean clone of ce18c8d, followed by `make handoff`.
 | Global route overflow, router violations | 0 | 0, 0 | 0, 0 |
 | DRC, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean |
 | Hand-off views read back | every view | 13 of 13 | 13 of 13 |
-| Release bars (`signoff run --release`) | nothing open | run at this commit, recorded in the next | `SIGNOFF PASS ink_renderer: 30 passed` (record compared, run 39) |
+| Release bars (`signoff run --release`) | nothing open | `SIGNOFF PASS ink_renderer: 30 passed` (record compared, run 44) | `SIGNOFF PASS ink_renderer: 30 passed` (record compared, run 39) |
 | Repeat of a clean run | identical | run 43 (10434de) equal to run 41 at every stage and in 115 of 116 sign-off figures (the other a run time) | not repeated |
 
 ## Known weaknesses
