@@ -35,18 +35,30 @@ the clock tree and gates draw 13.81 mW at the fast-ink burst against 14, and the
 draws more than the burst (56.40 against 54.55 mW). IR drop and current density under BIST pass. No ECO script
 or metal patch of an earlier layout exists besides the flow's own ECO stages, so none is kept.
 
+Closed since release 1.2 (issue of the phase-15 sweep and the arrival spread):
+- the phase-15 sweep is the last case of the locked bench's protocol run, and the patch, its runner and the
+  CI job `ci-lock-patch` are gone (cd475fd);
+- the register arrival spread at slow, 0.446 ns against 0.6 (0.767 ns in release 1.2), by driver sizing and
+  splits in place of pin buffers at the tree stage and a branch balance on the extracted routes in the ECO
+  stage (ce18c8d, `runs/clock_tree.rst`, section 9); its `tb/pending` row is gone.
+
+Open:
+- BIST total power against the burst's, 56.40 against 54.55 mW (runs 41 and 43), in `tb/pending` as
+  `bist_total_power`.
+
 Earlier releases (`runs/README.rst`): release 1.2 is commit 5f45273 (runs 38 and 39), release 1.1 commit
 357d982 (runs 34 and 36) and release 1.0 commit 925cbf5 (run 20). This repository has no tag for any of them.
 Release 1.0's tree is the flow variant `flow/overrides/gate_trees.tcl`, last signed off by run 21 (0e8c681),
 and run 25's leaf drivers are the variant `flow/overrides/clock_leaves.tcl` (`runs/clock_tree.rst`). Neither
 variant was rebuilt with the RTL of 3e4405e or the flow of ce18c8d.
 
-The layout pictures are `runs/routed_r41_small.png` (release 1.3), `runs/routed_r38_small.png` (release 1.2),
-`runs/routed_r34_small.png` (release 1.1), `runs/routed_r21_small.png` (release 1.0's tree, run 21) and
-`runs/routed_r25_small.png` (leaf drivers). The clock net pictures are `runs/clock_r20.png`,
-`runs/clock_r25.png` and `runs/clock_r29.png`. The report excerpts are `runs/run44_release_report.txt`,
-`runs/run43_signoff_report.txt`, `runs/run41_signoff_report.txt`, `runs/run38_signoff_report.txt`,
-`runs/run39_release_report.txt`, `runs/run34_signoff_report.txt` and `runs/run21_signoff_report.txt`.
+The layout pictures are `runs/routed_r41_small.png` (release 1.3; run 43's picture is the same file byte for
+byte), `runs/routed_r38_small.png` (release 1.2), `runs/routed_r34_small.png` (release 1.1),
+`runs/routed_r21_small.png` (release 1.0's tree, run 21) and `runs/routed_r25_small.png` (leaf drivers). The
+clock net pictures are `runs/clock_r20.png`, `runs/clock_r25.png` and `runs/clock_r29.png`. The report
+excerpts are `runs/run44_release_report.txt`, `runs/run43_signoff_report.txt`,
+`runs/run41_signoff_report.txt`, `runs/run38_signoff_report.txt`, `runs/run39_release_report.txt`,
+`runs/run34_signoff_report.txt` and `runs/run21_signoff_report.txt`.
 
 The flow repeats exactly at a fixed thread count (`runs/repeatability.rst`). Run 43 repeated run 41
 exactly, and runs 40 and 40b, built at four threads from run 38's placement, gave the same databases from
