@@ -10,67 +10,47 @@ full scan, memory BIST and a JTAG TAP.
 
 ![Routed layout](runs/routed_r41_small.png)
 
-The picture shows the routed design of run 41 (2,952 x 1,968 um): the two bank columns with a merge and scan
-channel in each pair, the lanes and span issue in the middle strip, the defer bank and waveform tables in the
-south band, the Metal5 and TopMetal1 grid, and the PLL keep-out at the north-east corner, which holds no cell
-and no shape.
+The picture shows the routed layout of release 1.3 (2,952 x 1,968 um), as built by runs 41 and 43: the two
+bank columns with a merge and scan channel in each pair, the lanes and span issue in the middle strip, the
+defer bank and waveform tables in the south band, the Metal5 and TopMetal1 grid, and the PLL keep-out at the
+north-east corner, which holds no cell and no shape.
 
 ## Status
 
-The design on main is **signed off** as release 1.3 (commit f3266d4), whose RTL is that of 3e4405e and whose
-flow is that of 10434de, which changes only comments of the flow of ce18c8d. Run 43, `make signoff
-SIGNOFF_FLAGS=--record` (THREADS defaulting to 8) in a clean clone of 10434de with an empty build folder,
-printed `SIGNOFF PASS ink_renderer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` and
-`own-checks: 0 of 9 failed`, and `make handoff` read back 13 of 13 views (`runs/run43_signoff_report.txt`).
-Its stage results equal those of run 41, the clean run of ce18c8d, file for file and in every sign-off figure
-but the RTL simulation's run time (`runs/repeat_r41_r43.txt`), so the figures below name run 41. On run 43's
-build folder at f3266d4, `signoff run --release` with the committed `runs/signoff.csv` (run 43's record)
-printed `SIGNOFF PASS ink_renderer: 30 passed; not applicable: frozen, rebuilt, levels, faults` (run 44,
-`runs/run44_release_report.txt`). The commits after f3266d4 change records and documents only. The worst setup
-slack is +0.055 ns at the slow corner, and the worst hold slack +0.047 ns at the fast corner.
+The design on main is **signed off** as release 1.3, commit f3266d4. Its RTL is that of 3e4405e and its
+flow that of 10434de. Run 43, `make signoff SIGNOFF_FLAGS=--record` (THREADS defaulting to 8) in a clean
+clone of 10434de with an empty build folder, printed `SIGNOFF PASS ink_renderer: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record` and `own-checks: 0 of 9 failed`, and `make handoff` read back 13 of
+13 views (`runs/run43_signoff_report.txt`). On run 43's build folder at f3266d4, `signoff run --release` with
+run 43's record committed as `runs/signoff.csv` printed `SIGNOFF PASS ink_renderer: 30 passed; not
+applicable: frozen, rebuilt, levels, faults` (run 44, `runs/run44_release_report.txt`). Run 41, a clean run
+of ce18c8d, whose flow differs from 10434de in comments only, built the same files at every stage and gave the
+same sign-off figures but for the RTL simulation's run time (`runs/repeat_r41_r43.txt`,
+`runs/run41_signoff_report.txt`). The worst setup slack is +0.055 ns at the slow corner and the worst hold
+slack +0.047 ns at the fast corner. The commits after f3266d4 change documents only.
 
-Release 1.3 meets the three own targets: the core_clk register arrival spread at slow is 0.446 ns against 0.6,
-the clock tree and gates draw 13.81 mW at the fast-ink burst against 14, and the block draws 54.55 mW against
-55. It misses one rule of the specification, which stands in `tb/pending` as `bist_total_power`: the BIST run
-draws more than the burst (56.40 against 54.55 mW). IR drop and current density under BIST pass. No ECO script
-or metal patch of an earlier layout exists besides the flow's own ECO stages, so none is kept.
+The release meets the three own targets. The core_clk register arrival spread at slow is 0.446 ns against
+0.6, the clock tree and gates draw 13.81 mW at the fast-ink burst against 14, and the block draws 54.55 mW
+against 55. It misses one rule of the specification, which stands in `tb/pending` as `bist_total_power`: the
+BIST run draws 56.40 mW, more than the burst's 54.55 mW. IR drop and current density under BIST pass. No ECO
+script or metal patch exists besides the flow's own ECO stages.
 
-Closed since release 1.2 (issue of the phase-15 sweep and the arrival spread):
-- the phase-15 sweep is the last case of the locked bench's protocol run, and the patch, its runner and the
-  CI job `ci-lock-patch` are gone (cd475fd);
-- the register arrival spread at slow, 0.446 ns against 0.6 (0.767 ns in release 1.2), by driver sizing and
-  splits in place of pin buffers at the tree stage and a branch balance on the extracted routes in the ECO
-  stage (ce18c8d, `runs/clock_tree.rst`, section 9); its `tb/pending` row is gone.
+Two other clock trees are kept as flow variants. `flow/overrides/gate_trees.tcl` is release 1.0's tree, last
+signed off by run 21 at 0e8c681 and built as a variant up to the repaired tree by run 31 at 37e4d60.
+`flow/overrides/clock_leaves.tcl` is the leaf-driver tree, last built to sign-off by run 25 at 27347c6
+(`runs/clock_tree.rst`). Neither variant has been rebuilt with the release's RTL and flow. The runs table
+(`runs/README.rst`) lists every run with its record. A run's layout picture, where one was kept, is
+`runs/routed_rN_small.png`, and its report excerpt `runs/runN_signoff_report.txt` or, for a release run,
+`runs/runN_release_report.txt`.
 
-Open:
-- BIST total power against the burst's, 56.40 against 54.55 mW (runs 41 and 43), in `tb/pending` as
-  `bist_total_power`.
+The flow repeats exactly at a fixed thread count (`runs/repeatability.rst`). make's THREADS default is 8, the
+count at which the design is signed off, so a plain `make signoff` is the release recipe. The testbench is in
+the lock (`signoff lock` passes), and the open items stand in `tb/pending`.
 
-Earlier releases (`runs/README.rst`): release 1.2 is commit 5f45273 (runs 38 and 39), release 1.1 commit
-357d982 (runs 34 and 36) and release 1.0 commit 925cbf5 (run 20). This repository has no tag for any of them.
-Release 1.0's tree is the flow variant `flow/overrides/gate_trees.tcl`, last signed off by run 21 (0e8c681),
-and run 25's leaf drivers are the variant `flow/overrides/clock_leaves.tcl` (`runs/clock_tree.rst`). Neither
-variant was rebuilt with the RTL of 3e4405e or the flow of ce18c8d.
-
-The layout pictures are `runs/routed_r41_small.png` (release 1.3; run 43's picture is the same file byte for
-byte), `runs/routed_r38_small.png` (release 1.2), `runs/routed_r34_small.png` (release 1.1),
-`runs/routed_r21_small.png` (release 1.0's tree, run 21) and `runs/routed_r25_small.png` (leaf drivers). The
-clock net pictures are `runs/clock_r20.png`, `runs/clock_r25.png` and `runs/clock_r29.png`. The report
-excerpts are `runs/run44_release_report.txt`, `runs/run43_signoff_report.txt`,
-`runs/run41_signoff_report.txt`, `runs/run38_signoff_report.txt`, `runs/run39_release_report.txt`,
-`runs/run34_signoff_report.txt` and `runs/run21_signoff_report.txt`.
-
-The flow repeats exactly at a fixed thread count (`runs/repeatability.rst`). Run 43 repeated run 41
-exactly, and runs 40 and 40b, built at four threads from run 38's placement, gave the same databases from
-the tree to the final layout. The
-testbench is in the lock (`signoff lock` passes), and the open items stand in `tb/pending`. make's THREADS
-default is 8, the count at which the design is signed off, so a plain `make signoff` is the release recipe.
-
-**RTL freeze** was declared at commit 832b8c2. The RTL changed since in 806d900 and 3e4405e, for a late
-waveform start at a pixel's phase-15 visit and for pen FIFO words read before a pointer qualified them
-(`runs/phase15.rst`), with their reasons in the commit messages. 3e4405e is the RTL of release 1.3, and the
-flow changed for it in ce18c8d (`runs/clock_tree.rst`, section 9), whose comments 10434de rewrote. An RTL
-change needs a reason from a report, a review or a failing test, written in its commit message.
+**RTL freeze** was declared at commit 832b8c2. The release's RTL, 3e4405e, differs from it by rule F3, a late
+waveform start at a pixel's phase-15 visit, and by a packet decoder that loads a pen FIFO word only when it
+takes it (`runs/phase15.rst`). An RTL change needs a reason from a report, a review or a failing test, written
+in its commit message.
 
 Where the sign-off command leaves a check to the project, the project's own scripts stand in: the scan
 shift simulation (`scripts/scan_shift.sh`), the four-state simulation (`scripts/xcheck.sh`), the TAP and
@@ -82,90 +62,90 @@ floorplan check (`scripts/check_floorplan.tcl`).
 
 ## Targets and results
 
-The table compares the specification's targets with what has been measured. Run 41 is `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone of ce18c8d, followed by `make handoff`. Release 1.2 is run 38
-(3e4405e), with the same RTL and the flow before ce18c8d. A figure that another run or check made names it.
+The table compares the specification's targets with release 1.3. The figures were read on run 41 (`make
+signoff SIGNOFF_FLAGS=--record` and `make handoff` in a clean clone of ce18c8d), whose stage results run 43
+repeated file for file. A figure that another run or check made names it.
 
-| Target | Specification | Run 41 (ce18c8d) | Release 1.2, run 38 (3e4405e) |
-|---|---|---|---|
-| core_clk setup, slow corner, func and mbist, OCV 5%, uncertainty 0.25 ns | 8.62 ns | +0.055 ns | +0.061 ns |
-| core_clk setup, typical and fast | 8.62 ns | +2.661, +3.135 ns | +2.639, +3.122 ns |
-| shift mode setup, slow / typical / fast | 50 ns | +11.69 / +17.06 / +20.09 ns | +11.84 / +17.17 / +20.16 ns |
-| Hold, func and mbist, slow / typical / fast | 0.05 ns uncertainty | +0.198 / +0.103 / +0.047 ns | +0.207 / +0.131 / +0.068 ns |
-| Hold, shift, slow / typical / fast | 0.05 ns uncertainty | +0.198 / +0.103 / +0.047 ns | +0.207 / +0.131 / +0.068 ns |
-| Clock pin slew at typical | 150 ps | 75.5 ps | 81.8 ps |
-| Port registers' clock within 0.5 ns of the mean, slow / fast (flow's port skew report) | 0.5 ns | 0.196 / 0.120 ns | 0.230 / 0.162 ns |
-| core_clk register arrival spread at slow, SRAM pins apart (own target, clock-tree) | 0.6 ns | 0.446 ns, met | 0.767 ns, open |
-| core_clk register insertion delay, min / mean / max, slow |  | 3.233 / 3.450 / 3.679 ns | 3.019 / 3.278 / 3.785 ns |
-| the same at typical |  | 2.058 / 2.184 / 2.361 ns | 1.901 / 2.083 / 2.449 ns |
-| the same at fast |  | 1.406 / 1.483 / 1.620 ns | 1.290 / 1.419 / 1.694 ns |
-| Register clock pins over the tree's 0.12 ns at slow (clock-tree) |  | 0 | 26 |
-| Clock tree and clock gates at the fast-ink burst (own target, clock-power) | 14 mW | 13.81 mW, met | 13.69 mW, met |
-| Total power at the fast-ink burst (own target, clock-power) | 55 mW | 54.55 mW, met | 54.42 mW, met |
-| sg13g2_buf_16 in the design, hold cells |  | 149, 463 | 139, 609 |
-| Clock tree cells |  | 103 buf_16, 345 buf_8, 1,705 buf_4, 94 buf_2, 66 inverters, 453 clock gates | 95 buf_16, 370 buf_8, 1,705 buf_4, 94 buf_2, 66 inverters, 453 clock gates |
-| SRAM clock advance over the SRAMs' own registers, slow (finding B2) | 1.0 +/- 0.08 ns | mean 1.008 ns after the tree, 1.037 ns final | mean 1.022 ns after the tree, 1.023 ns final |
-| Capsule throughput, 40 x 28 box at an unaligned left edge | at most 140 cycles | 140 cycles | 140 cycles |
-| Coverage (lines, branches) | 90%, 90% | 99.3%, 96.2% | 99.3%, 96.2% |
-| Mutants caught (all, control logic) | 85%, 70% | 28 of 30 (93.3%), 20 of 20 | 28 of 30 (93.3%), 20 of 20 |
-| Outline | 3:2, 5.65 to 5.81 mm2 | 2,952 x 1,968 um (1.500, 5.810 mm2), core 2,891.52 x 1,905.12 um | the same |
-| Utilization (cells and macros over core less keep-out) | 52% | 49.3% (sign-off's own figure 48.5%) | 49.4% (sign-off's own figure 48.6%) |
-| Standard cells, macros |  | 76,790 cells, 1,224,422 um2; 11 macros, 1,449,899 um2 | 76,946 cells, 1,226,719 um2; 11 macros, 1,449,899 um2 |
-| Wire length |  | 4.6008 m | 4.5995 m |
-| Size (logic cells, ceiling) | 31,000 planned, 62,000 ceiling | 61,542 logic cells (64,950 with ABC buffers) | the same |
-| Static IR drop at the fast-ink burst | 1.6% per rail | 0.354% (4.25 mV, VDD) at 54.55 mW | 0.326% (3.91 mV, VDD) at 54.42 mW |
-| Static IR drop under the BIST run (bist-power) | 1.6% per rail | 0.386% (4.63 mV) at 56.40 mW | 0.359% (4.31 mV) at 56.29 mW |
-| BIST total power against the burst's (finding B5, bist-power) | no more | 56.40 against 54.55 mW, open | 56.29 against 54.42 mW, open |
-| DC current density, burst / BIST | 70% of the LEF limit | 20.9% / 21.4% (VSS Metal1) | 18.5% (VSS Metal1) / 19.0% (VDD Metal1) |
-| Cuts of different nets closer than 0.23 um (own check, cut-spacing) | none | none | none |
-| Scan chains (finding L5) | 0 to 6 on core_clk, 7 on pen_clk | every chain shifts 0 and 1 through every flop | every chain shifts 0 and 1 through every flop |
-| TAP and memory BIST on the routed netlist | IDCODE, BYPASS, status, BIST pass and stuck-at fail | 90 of 90 checks | 90 of 90 checks |
-| Antenna, slew, capacitance, fanout | none | 0, 0, 0, 0 | 0, 0, 0, 0 |
-| Global route overflow, router violations | 0 | 0, 0 | 0, 0 |
-| DRC, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean |
-| Hand-off views read back | every view | 13 of 13 | 13 of 13 |
-| Release bars (`signoff run --release`) | nothing open | `SIGNOFF PASS ink_renderer: 30 passed` (record compared, run 44) | `SIGNOFF PASS ink_renderer: 30 passed` (record compared, run 39) |
-| Repeat of a clean run | identical | run 43 (10434de) equal to run 41 at every stage and in 115 of 116 sign-off figures (the other a run time) | not repeated |
+| Target | Specification | Release 1.3 (run 41) |
+|---|---|---|
+| core_clk setup, slow corner, func and mbist, OCV 5%, uncertainty 0.25 ns | 8.62 ns | +0.055 ns |
+| core_clk setup, typical and fast | 8.62 ns | +2.661, +3.135 ns |
+| shift mode setup, slow / typical / fast | 50 ns | +11.69 / +17.06 / +20.09 ns |
+| Hold, func and mbist, slow / typical / fast | 0.05 ns uncertainty | +0.198 / +0.103 / +0.047 ns |
+| Hold, shift, slow / typical / fast | 0.05 ns uncertainty | +0.198 / +0.103 / +0.047 ns |
+| Clock pin slew at typical | 150 ps | 75.5 ps |
+| Port registers' clock within 0.5 ns of the mean, slow / fast (flow's port skew report) | 0.5 ns | 0.196 / 0.120 ns |
+| core_clk register arrival spread at slow, SRAM pins apart (own target, clock-tree) | 0.6 ns | 0.446 ns, met |
+| core_clk register insertion delay, min / mean / max, slow |  | 3.233 / 3.450 / 3.679 ns |
+| the same at typical |  | 2.058 / 2.184 / 2.361 ns |
+| the same at fast |  | 1.406 / 1.483 / 1.620 ns |
+| Register clock pins over the tree's 0.12 ns at slow (clock-tree) |  | 0 |
+| Clock tree and clock gates at the fast-ink burst (own target, clock-power) | 14 mW | 13.81 mW, met |
+| Total power at the fast-ink burst (own target, clock-power) | 55 mW | 54.55 mW, met |
+| sg13g2_buf_16 in the design, hold cells |  | 149, 463 |
+| Clock tree cells |  | 103 buf_16, 345 buf_8, 1,705 buf_4, 94 buf_2, 66 inverters, 453 clock gates |
+| SRAM clock advance over the SRAMs' own registers, slow (finding B2) | 1.0 +/- 0.08 ns | mean 1.008 ns after the tree, 1.037 ns final |
+| Capsule throughput, 40 x 28 box at an unaligned left edge | at most 140 cycles | 140 cycles |
+| Coverage (lines, branches) | 90%, 90% | 99.3%, 96.2% |
+| Mutants caught (all, control logic) | 85%, 70% | 28 of 30 (93.3%), 20 of 20 |
+| Outline | 3:2, 5.65 to 5.81 mm2 | 2,952 x 1,968 um (1.500, 5.810 mm2), core 2,891.52 x 1,905.12 um |
+| Utilization (cells and macros over core less keep-out) | 52% | 49.3% (sign-off's own figure 48.5%) |
+| Standard cells, macros |  | 76,790 cells, 1,224,422 um2; 11 macros, 1,449,899 um2 |
+| Wire length |  | 4.6008 m |
+| Size (logic cells, ceiling) | 31,000 planned, 62,000 ceiling | 61,542 logic cells (64,950 with ABC buffers) |
+| Static IR drop at the fast-ink burst | 1.6% per rail | 0.354% (4.25 mV, VDD) at 54.55 mW |
+| Static IR drop under the BIST run (bist-power) | 1.6% per rail | 0.386% (4.63 mV) at 56.40 mW |
+| BIST total power against the burst's (finding B5, bist-power) | no more | 56.40 against 54.55 mW, open |
+| DC current density, burst / BIST | 70% of the LEF limit | 20.9% / 21.4% (VSS Metal1) |
+| Cuts of different nets closer than 0.23 um (own check, cut-spacing) | none | none |
+| Scan chains (finding L5) | 0 to 6 on core_clk, 7 on pen_clk | every chain shifts 0 and 1 through every flop |
+| TAP and memory BIST on the routed netlist | IDCODE, BYPASS, status, BIST pass and stuck-at fail | 90 of 90 checks |
+| Antenna, slew, capacitance, fanout | none | 0, 0, 0, 0 |
+| Global route overflow, router violations | 0 | 0, 0 |
+| DRC, LVS | clean | 0 markers, LVS clean |
+| Hand-off views read back | every view | 13 of 13 |
+| Release bars (`signoff run --release`) | nothing open | `SIGNOFF PASS ink_renderer: 30 passed` (record compared, run 44) |
+| Repeat of a clean run | identical | run 43 (10434de) equal to run 41 at every stage and in 115 of 116 sign-off figures (the other a run time) |
 
 ## Known weaknesses
 
 - The tree is balanced on placement estimates up to the repaired tree and once more on the extracted routes
   in the ECO stage, by whole branches. Within a branch nothing is balanced after routing: in run 41 the
   latest subtree, the free registers under clock_free_head_channel_0_2, arrives up to 0.21 ns after its
-  branch's mean. The ECO's delay cells raised the mean register arrival at slow by 0.17 ns
-  (3.450 against 3.278 ns in run 38), and the nets they touch are judged without parasitics until the
-  ECO routes them (`runs/clock_tree.rst`, section 9).
+  branch's mean. The ECO balances the branches towards the latest with delay cells, which lengthens the
+  mean register arrival (3.450 ns at slow), and the nets those cells touch are judged without parasitics
+  until the ECO routes them (`runs/clock_tree.rst`, section 9).
 - The scan unit bench's random tests land no rise on an ended pixel, so only its `last_phase` test and the
-  locked bench's phase-15 sweep tell the mended RTL from the old. The Murphi models do not contain the new
-  rule F3, and their Settle property does not tell a late start from one in time.
+  locked bench's phase-15 sweep check rule F3 (specification, section 5.4). The Murphi models do not contain
+  F3, and their Settle property does not tell a late start from one in time.
 - The kit's extraction deck, which sign-off's LVS uses, grows each Via1 to Via4 cut by 5 nm and closes gaps
   of up to 0.21 um, so two cuts of different nets at the LEF's spacing of 0.22 um, side by side, read as one
-  contact, while the LEF and sign-off's DRC allow them (run 29). The flow keeps such cuts 0.23 um apart while
-  the detailed router runs and restores the LEF's rules before each database is written. The cut-spacing
-  check reads the signal nets of the final DEF only, so a signal cut beside a supply via array is held apart
-  by the router's rule alone.
+  contact, while the LEF and sign-off's DRC allow them (`runs/lvs_short.rst`). The flow keeps such cuts
+  0.23 um apart while the detailed router runs and restores the LEF's rules before each database is written.
+  The cut-spacing check reads the signal nets of the final DEF only, so a signal cut beside a supply via
+  array is held apart by the router's rule alone.
 - With the gated subtrees the BIST run draws more than the burst, so bist-power's total-power rule is unmet
   (56.40 against 54.55 mW in run 41, printed OPEN on the `tb/pending` row `bist_total_power`), though IR
-  drop and current density under BIST pass. The burst is then no longer the peak case that the grid is judged at.
+  drop and current density under BIST pass. The burst is then not the peak case that the grid is judged at.
 - A clock pin over 0.12 ns at the tree stage has its driver sized up or split (section 9.2 of the
-  specification), and a pin buffer is left only where that fails. On the routed layout of run 41 one
-  channel 2 tree net still gave two gate clock pins a pin buffer in the ECO, since its driver was already
-  an sg13g2_buf_16; the ECO splits no net.
-- Release 1.0's tree, now a variant, keeps the SRAMs' A_BIST_CLK pins on the register tree, unlike A_CLK
-  (review case C1): the macros' views time A_DOUT from A_CLK only, so sign-off reads BIST reads with A_CLK's
-  1.0 ns advance. The two new trees put both pins on the SRAM tree. Sign-off's timing in mbist mode passes
-  with each.
+  specification), and a pin buffer is left only where that fails. On the routed layout one channel 2 tree
+  net gives two gate clock pins a pin buffer in the ECO, since its driver is already an sg13g2_buf_16 and
+  the ECO splits no net.
+- The variant `flow/overrides/gate_trees.tcl` keeps the SRAMs' A_BIST_CLK pins on the register tree, unlike
+  A_CLK (review case C1). The macros' views time A_DOUT from A_CLK only, so sign-off reads BIST reads with
+  A_CLK's 1.0 ns advance. The release's tree and the leaf-driver variant put both pins on the SRAM tree.
+  Sign-off's timing in mbist mode passes with each.
 - Setup repair at global route can string long chains of rebuffer cells (50 ahead of
   g_bank[3].u_overlay A_DIN[54] in run 41). The ECO fix stage shortens such a chain on a failing endpoint
   as far as the hold slack through the chain allows (two buffers in run 41), but the repair that makes
   them is unchanged.
 - The gate copies' GCLK slew is read by no check at slow (review cases C4 and D3); sign-off reads it at
   typical.
-- The own spread figure takes each register's latest rise arrival and reads 0.446 ns in run 41 where
-  sign-off's clock skew figure reads 0.425 ns (run 38: 0.767 and 0.730 ns).
+- The own spread figure takes each register's latest rise arrival and reads 0.446 ns in run 41, where
+  sign-off's clock skew figure reads 0.425 ns.
 - The read-data regions hold a bank's registers beside its DOUT edge, not each register beside its own
   pin, so a DOUT net can run along the edge. The ECO fix stage buffers SRAM outputs over 58 fF on routed
-  parasitics (one in run 25).
+  parasitics.
 - The ECO's repairs still judge the nets they add as wire load models (EST-0027), and the ECO fix stage
   rechecks the slew pins on routed parasitics.
 - A repair after the diodes at global route stopped with EST-0104 even after a new global route, so the
@@ -173,29 +153,29 @@ SIGNOFF_FLAGS=--record` in a clean clone of ce18c8d, followed by `make handoff`.
 - The SPEF carries the time of writing in its *DATE line and the GDS in its BGNLIB and BGNSTR records, so
   two builds' files differ in those bytes, and a rerun extraction makes the next stage run again with the
   same result. `runs/compare_builds.py` leaves those bytes out.
-- `duplicates` lists two pairs from an earlier milestone: the nearest-tap search in `flow/clock_leaves.tcl`
-  has the same shape as the one in `flow/clock_trunk.tcl`, and the layer colour loop of
-  `runs/clock_picture.py` that of `flow/picture.py`. Since ce18c8d it also lists the database and
-  parasitics preamble that `runs/clock_arrivals.tcl` shares with `scripts/clock_tree_figures.tcl`. A shared
-  procedure would go into `flow/load.tcl`, which every stage's hash reads, so all three were left.
-- Two mutants survive sign-off's mutant run at 3e4405e (28 of 30 caught in run 41, as in run 38): a defer snoop valid bit stuck
-  at 1 in the scan engine and a defer reservation in the suspend cycle. Neither changes an output that the
-  specification defines; sign-off does not let the top-level bench reach inside the design, so the
+- `duplicates` lists three pairs. The nearest-tap search in `flow/clock_leaves.tcl` has the same shape as
+  the one in `flow/clock_trunk.tcl`, the layer colour loop of `runs/clock_picture.py` that of
+  `flow/picture.py`, and `runs/clock_arrivals.tcl` shares its database and parasitics preamble with
+  `scripts/clock_tree_figures.tcl`. A shared procedure would go into `flow/load.tcl`, which every stage's
+  hash reads, so all three were left.
+- Two mutants survive sign-off's mutant run (28 of 30 caught in run 41): a defer snoop valid bit stuck at 1
+  in the scan engine and a defer reservation in the suspend cycle. Neither changes an output that the
+  specification defines. Sign-off does not let the top-level bench reach inside the design, so the
   assertions that catch them are in the scan engine's unit bench (`tests/unit/run_mutant_checks.sh`),
   against hand-written copies of the two mutants (`runs/mutants.rst`).
 - The four-state check exempts 101 data registers by a hand-made list, which must be read again after any
   RTL change, and a register that reloads from defined logic every cycle is caught only before the first
   clock edge (`runs/netlist_checks.rst`).
 - The netlist TAP and BIST bench uses the unit benches' SRAM models, since Icarus crashed in the
-  top-level bench's models; it checks function, not timing.
+  top-level bench's models. It checks function, not timing.
 - The hand-off timing models read port setup, hold and clock-to-output better than flat timing (they leave
   out uncertainty and the ports' driving cell), the Liberty models list the ten tap pins as plain inputs
   without pg_pin, and the netlist has no supply ports (`doc/integration.rst`).
 - The flow times scan_en against core_clk with three periods for setup, a relaxation shown safe only by
   sign-off's shift mode, which times those paths at 50 ns.
 - The BIST power figures rest on fixed times of the bist run (105 to 225 us, BIST groups 0 to 2).
-- The bench takes about 35 s of its 40 s budget under load; the phase-15 sweep doubles the protocol run's
-  simulated time (1.02 to 2.04 ms).
+- The bench takes about 35 s of its 40 s budget under load. Its protocol run simulates 2.04 ms, half of it
+  the phase-15 sweep.
 
 ## Repository
 
@@ -224,12 +204,11 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's self-test, `signoff run signoff/ink_renderer.toml --only lock,design,bench,coverage,mutants`,
-the flow through detailed placement (with the chains stitched), the floorplan and scan target check, and
-`signoff run --early` on the placed database, and ends with a count of passed and failed checks.
-A run of `.ci/run` in a clean clone of 10434de with HOME unset and CI_THREADS=4 ended `ci: 5 passed, 0
-failed` in 662 s, beside run 43.
-Other targets:
+It runs the model's self-test, `signoff run signoff/ink_renderer.toml --only
+lock,design,bench,coverage,mutants`, the flow through detailed placement (with the chains stitched), the
+floorplan and scan target check, and `signoff run --early` on the placed database, and ends with a count of
+passed and failed checks. A run of `.ci/run` in a clean clone of 10434de with HOME unset and CI_THREADS=4
+ended `ci: 5 passed, 0 failed` in 662 s, beside run 43. Other targets:
 
 | Target | Does |
 |---|---|
@@ -239,26 +218,26 @@ Other targets:
 | `make model` | runs the Murphi models with rumur (outside CI) |
 | `make congestion` | the global route's congestion map, one picture a layer and a channel and bank summary, in `build/flow/congestion/` |
 | `make signoff-build` | the flow from RTL to the routed database, GDS, report, views and congestion map in `build/flow/` |
-| `make signoff` | `signoff-build`, the whole sign-off run in every mode, and the own checks below (outside CI, 1 h 31 min on 8 threads, run 41, beside a CI run and a four-thread trial); `SIGNOFF_FLAGS=--record` records the figures. THREADS defaults to 8, the count at which the release is signed off and at which runs repeat |
+| `make signoff` | `signoff-build`, the whole sign-off run in every mode, and the own checks below (outside CI, 1 h 31 min on 8 threads in run 41); `SIGNOFF_FLAGS=--record` records the figures. THREADS defaults to 8, the count at which the release is signed off and at which runs repeat |
 | `make handoff` | the hand-off views of the final layout in `build/flow/handoff/`, each read back by the tool that consumes it (`readback.txt`) |
 | `make own-checks` | the own checks alone, on `build/flow/` and the last whole sign-off run |
 | `signoff run signoff/ink_renderer.toml` | the whole sign-off on `build/flow/` (`-D final=DIR` for another folder) |
 
-The own checks are `scan-shift` (every chain of the final netlist shifts 0 and 1 through every flop),
-`xcheck` (Icarus, four-state: no control output and no flop outside a listed set of data registers unknown
-after reset), `netlist-bist-tap` (IDCODE, BYPASS, the status registers and memory BIST, clean and with a
-stuck-at cell, through the TAP of the final netlist), `current-density` (every supply wire and via from
-sign-off's current tables against 70% of the technology LEF's limit), `check-layout` (supply taps,
-utilization, the keep-out free of cells and of every shape below TopMetal2, no TopMetal2, no signal above
-Metal5), `cut-spacing` (no two cuts of different signal nets in the final DEF closer than the LEF's spacing
-and the router's 0.01 um margin), `bist-power` (IR drop, current density and total power under the BIST run's activity on the
-final layout against the burst's limits), `clock-tree` (core_clk register arrival, min, mean and max, at
-each corner on the final parasitics, the SRAM clock pins apart, and the spread at slow against 0.6 ns) and
-`clock-power` (sign-off's power table at the burst grouped into clock tree, clock gates, flops, SRAMs,
-logic, other buffers and hold cells, with the clock tree and gates against 14 mW and the total against
-55 mW). The last two, and bist-power's total power, print a miss whose row stands in `tb/pending` as
-OPEN. Each was seen to fail on a bad
-input (`tests/cases/own/` and `runs/project_checks.rst`; the clock-tree check on run 20's layout).
+The own checks are `scan-shift` (every chain of the final netlist shifts 0 and 1 through every flop), `xcheck`
+(Icarus, four-state: no control output and no flop outside a listed set of data registers unknown after
+reset), `netlist-bist-tap` (IDCODE, BYPASS, the status registers and memory BIST, clean and with a stuck-at
+cell, through the TAP of the final netlist), `current-density` (every supply wire and via from sign-off's
+current tables against 70% of the technology LEF's limit), `check-layout` (supply taps, utilization, the
+keep-out free of cells and of every shape below TopMetal2, no TopMetal2, no signal above Metal5),
+`cut-spacing` (no two cuts of different signal nets in the final DEF closer than the LEF's spacing and the
+router's 0.01 um margin), `bist-power` (IR drop, current density and total power under the BIST run's activity
+on the final layout against the burst's limits), `clock-tree` (core_clk register arrival, min, mean and max,
+at each corner on the final parasitics, the SRAM clock pins apart, and the spread at slow against 0.6 ns) and
+`clock-power` (sign-off's power table at the burst grouped into clock tree, clock gates, flops, SRAMs, logic,
+other buffers and hold cells, with the clock tree and gates against 14 mW and the total against 55 mW). A miss
+of the last two, or of bist-power's total power, is printed as OPEN while its row stands in `tb/pending`. Each
+was seen to fail on a bad input (`tests/cases/own/` and `runs/project_checks.rst`; the clock-tree check on run
+20's layout).
 
 `make signoff FLOW=gate_trees OVERRIDES=flow/overrides/gate_trees.tcl` builds release 1.0's tree into
 `build/gate_trees/`, and `make signoff FLOW=leaves OVERRIDES=flow/overrides/clock_leaves.tcl` the leaf-driver
