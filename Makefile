@@ -94,19 +94,19 @@ $(BUILD)/4_1_cts.sha: $(BUILD)/4_1_cts_tree.odb FORCE
 $(BUILD)/4_cts.sha: $(BUILD)/4_1_cts.odb FORCE
 	$(call stage_hash,$< flow/cts_repair.tcl flow/port_skew.tcl flow/clock_advance.tcl $(COMMON),Timing repair$(comma)Design repair)
 $(BUILD)/5_1_global_route.sha: $(BUILD)/4_cts.odb FORCE
-	$(call stage_hash,$< flow/global_route.tcl $(COMMON),Global route$(comma)Timing repair$(comma)Clock tree$(comma)Design repair)
+	$(call stage_hash,$< flow/global_route.tcl flow/macro_diodes.tcl $(COMMON),Global route$(comma)Timing repair$(comma)Clock tree$(comma)Design repair)
 $(BUILD)/5_route.sha: $(BUILD)/5_1_global_route.odb FORCE
 	$(call stage_hash,$< flow/detail_route.tcl $(COMMON),Detailed route$(comma)Fill)
 $(BUILD)/5_4_eco_extract.sha: $(BUILD)/5_route.odb FORCE
 	$(call stage_hash,$< flow/eco_extract.tcl flow/parasitics.tcl $(COMMON),Views)
 $(BUILD)/5_eco.sha: $(BUILD)/5_route.spef FORCE
-	$(call stage_hash,$< $(BUILD)/5_route.odb flow/eco.tcl flow/eco_procs.tcl flow/clock_trunk.tcl flow/clock_advance.tcl flow/parasitics.tcl $(COMMON),ECO$(comma)Clock tree$(comma)Global route$(comma)Detailed route$(comma)Fill$(comma)Design repair$(comma)Timing repair$(comma)Views)
+	$(call stage_hash,$< $(BUILD)/5_route.odb flow/eco.tcl flow/eco_procs.tcl flow/macro_diodes.tcl flow/clock_trunk.tcl flow/clock_advance.tcl flow/parasitics.tcl $(COMMON),ECO$(comma)Clock tree$(comma)Global route$(comma)Detailed route$(comma)Fill$(comma)Design repair$(comma)Timing repair$(comma)Views)
 $(BUILD)/5_1_congestion.sha: $(BUILD)/5_1_global_route.odb FORCE
 	$(call stage_hash,$< flow/congestion_map.tcl flow/congestion_map.py,)
 $(BUILD)/5_5_eco_fix_extract.sha: $(BUILD)/5_eco.odb FORCE
 	$(call stage_hash,$< flow/eco_extract.tcl flow/parasitics.tcl $(COMMON),Views)
 $(BUILD)/5_eco_fix.sha: $(BUILD)/5_eco.spef FORCE
-	$(call stage_hash,$< $(BUILD)/5_eco.odb flow/eco_fix.tcl flow/eco_procs.tcl flow/port_skew.tcl flow/clock_advance.tcl flow/parasitics.tcl $(COMMON),ECO fix$(comma)Detailed route$(comma)Fill$(comma)Views)
+	$(call stage_hash,$< $(BUILD)/5_eco.odb flow/eco_fix.tcl flow/eco_procs.tcl flow/macro_diodes.tcl flow/port_skew.tcl flow/clock_advance.tcl flow/parasitics.tcl $(COMMON),ECO fix$(comma)Detailed route$(comma)Fill$(comma)Views)
 $(BUILD)/6_final.sha: $(BUILD)/5_eco_fix.odb FORCE
 	$(call stage_hash,$< flow/final.tcl $(COMMON),)
 $(BUILD)/6_final_gds.sha: $(BUILD)/6_final.def FORCE

@@ -1072,6 +1072,18 @@ a channel exchanges only the selected pixel state, lane coverage, addresses
 and control with the middle strip, about 100 nets, and both channel ends
 are open.
 
+Every SRAM input has an antenna diode (sg13g2_antennanp) of its own on its
+net within 40 um of its pin, just outside the halo, and every gate that an
+SRAM output drives has one of its own beside it. The SRAMs' abstracts give
+their input gates and their own wire only as LEF antenna figures, and an
+SRAM's output driver reaches its pin through the SRAM's own metal, so the
+router's antenna check cannot judge these nets whole. The diodes are placed
+before the first route and follow their pins through every repair. The
+final GDS is judged with the SRAMs' metal and gates by a stricter copy of
+the kit's antenna deck, in which a diode or a driver guards a gate only
+from the metal that joins it; there a cumulative metal ratio up to 220,
+against the limit of 200, may stand.
+
 The pins are placed by interface: the pen stream on the west edge, base
 pixels and drive codes on the south edge, and the TAP, core_clk, core_rst_n
 and the scan pins on the north edge. The supply taps are given in section

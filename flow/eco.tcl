@@ -67,6 +67,12 @@ set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13
 buffer_slow_pins $sram_inputs $eco_sram_pin_slew $eco_pin_buffer eco_sram_pin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+
+# An SRAM pin or load that a repair put on a new net takes its diode along
+# or gets a new one (flow/macro_diodes.tcl)
+source [file join [file dirname [info script]] macro_diodes.tcl]
+insert_macro_diodes eco_macro_diode "eco diodes"
+
 puts "eco: [place_changed_cells $before_insts] new cells"
 filler_placement $fill_cells
 connect_supplies

@@ -9,6 +9,17 @@ set_thread_count $threads
 set ::clock_tree_built 1
 open_stage $build_dir/4_cts.odb both
 set_dont_use [get_lib_cells -quiet $dont_use]
+source [file join [file dirname [info script]] macro_diodes.tcl]
+
+# ============================================================================
+# Diodes at the SRAMs
+# ============================================================================
+
+# A diode beside each SRAM input and each gate that an SRAM drives
+# (flow/macro_diodes.tcl), placed before the first route
+insert_macro_diodes macro_diode "diodes before the route" 0
+connect_supplies
+detailed_placement
 
 # ============================================================================
 # Clock nets over the fanout limit
@@ -80,6 +91,13 @@ repair_design_all -slew_margin $route_slew_margin -cap_margin $route_cap_margin 
   -max_wire_length $route_max_wire_length
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 20
+
+# Repair can put an SRAM pin or load on a new net and leave its diode on
+# the old one, or with another group of loads: the diode follows its pin,
+# and a net that this lifts over the fanout limit is split
+# (flow/macro_diodes.tcl)
+insert_macro_diodes macro_diode_repair "diodes after repair"
+connect_supplies
 detailed_placement
 
 # The incremental router stopped on the repaired nets with GRT-0229, so
