@@ -3,7 +3,7 @@
 # ============================================================================
 
 OWN_CHECKS    := scan-shift xcheck netlist-bist-tap current-density check-layout cut-spacing \
-                 bist-power clock-tree clock-power
+                 macro-diodes antenna-gds bist-power clock-tree clock-power
 LAYOUT_STAGE  ?= 6_final
 SIGNOFF_MAIN  := build/signoff/ink_renderer
 SIGNOFF_VARS  := -D final=$(BUILD)
@@ -113,6 +113,22 @@ CUT_MARGIN := $(shell sed -n 's/^set cut_spacing_margin *//p' flow/settings.tcl)
 cut-spacing: $(BUILD)/6_final.def
 	python3 scripts/cut_spacing.py --lef $(PLATFORM_LEF)/sg13g2_tech.lef --def $(BUILD)/6_final.def \
 	  --margin $(CUT_MARGIN)
+
+# A diode within the flow's reach of every SRAM input and of every gate
+# that an SRAM output drives (flow/macro_diodes.tcl)
+macro-diodes: $(BUILD)/6_final.odb
+	FLOW_BUILD=$(BUILD) $(OPENROAD) scripts/check_macro_diodes.tcl
+
+# The kit's antenna rules on the final GDS, with the metal and gates inside
+# the SRAMs, by a stricter copy of the kit's deck in which a diode or a
+# driver guards a gate only from the metal that joins it
+# (scripts/antenna_gds.sh; about half an hour). A cumulative metal ratio
+# up to 220 against the limit of 200 stands and is listed; above it, or
+# any other antenna rule's marker, fails.
+antenna-gds: $(BUILD)/6_final.gds $(BUILD)/6_final.def
+	THREADS=$(THREADS) scripts/antenna_gds.sh $(BUILD)/6_final.gds ink_renderer $(BUILD)/own/antenna_gds \
+	  --allow 220 --def $(BUILD)/6_final.def --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	  $(foreach master,$(SRAM_MASTERS),--lef $(SRAM_LEF)/$(master).lef)
 
 # ============================================================================
 # BIST power

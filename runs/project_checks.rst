@@ -93,6 +93,14 @@ scripts/cut_spacing.py     tests/cases/own/cut_pair.def (two Via1 of      ``FAIL
                            naming a via that the LEF lacks                understood, exit 1 (runs/lvs_short.rst)
 flow/load.tcl              the router's check_drc on run 29's routed      one Cut Spacing violation on Via1 with the
 with_cut_margin            database around u_slice._1366_                 margin, none without (runs/lvs_short.rst)
+scripts/antenna_gds.sh     tests/cases/own/antenna_gates.py (a gate       ``FAIL 400.0 on Metal1`` on the two gates
+(antenna-gds)              without a diode, one with a diode on its       but not the guarded one, exit 1 (run by CI,
+                           Metal1, one with a diode that only Metal2      ci-antenna-case); on run 45 ``FAIL`` at
+                           joins); run 45's GDS (the release 1.3          260.7, 259.4 and 229.5 on Metal3 inside
+                           layout)                                        three SRAMs, exit 1 (runs/sram_antennas.rst)
+scripts/check_macro        run 45's final database, which has no diode    ``FAIL macro_diodes 4684 pins``, exit 1
+_diodes.tcl                of the flow's own at the SRAMs                 (runs/sram_antennas.rst)
+(macro-diodes)
 =========================  =============================================  =============================================
 
 The bad netlists of the simulations were made from the netlists named in
