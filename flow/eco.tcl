@@ -71,7 +71,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 # An SRAM pin or load that a repair put on a new net takes its diode along
 # or gets a new one (flow/macro_diodes.tcl)
 source [file join [file dirname [info script]] macro_diodes.tcl]
-insert_macro_diodes eco_macro_diode "eco diodes"
+insert_macro_diodes eco_macro_diode "eco diodes" 1 2
 
 puts "eco: [place_changed_cells $before_insts] new cells"
 filler_placement $fill_cells

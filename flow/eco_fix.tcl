@@ -227,7 +227,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_di
 # An SRAM pin or load that a repair put on a new net takes its diode along
 # or gets a new one (flow/macro_diodes.tcl)
 source [file join [file dirname [info script]] macro_diodes.tcl]
-insert_macro_diodes eco_fix_macro_diode "eco fix diodes"
+insert_macro_diodes eco_fix_macro_diode "eco fix diodes" 1 2
 
 # Only the nets that changed lose their wires and are routed again
 puts "eco fix: [place_changed_cells $before_insts] new cells"

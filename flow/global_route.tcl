@@ -16,8 +16,16 @@ source [file join [file dirname [info script]] macro_diodes.tcl]
 # ============================================================================
 
 # A diode beside each SRAM input and each gate that an SRAM drives
-# (flow/macro_diodes.tcl), placed before the first route
-insert_macro_diodes macro_diode "diodes before the route" 0
+# (flow/macro_diodes.tcl), fixed on the free site nearest to its place
+# before the first route; the other cells make way for it
+insert_macro_diodes macro_diode "diodes before the route" 0 1
+connect_supplies
+detailed_placement
+
+# Legalization moves a few loads away from their diode, where the
+# read-data rows are full: such a load gets a diode on the nearest free
+# site beside its new place
+insert_macro_diodes macro_diode_placed "diodes after legalization" 0 2
 connect_supplies
 detailed_placement
 
@@ -96,7 +104,10 @@ repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 20
 # the old one, or with another group of loads: the diode follows its pin,
 # and a net that this lifts over the fanout limit is split
 # (flow/macro_diodes.tcl)
-insert_macro_diodes macro_diode_repair "diodes after repair"
+insert_macro_diodes macro_diode_repair "diodes after repair" 1 1
+connect_supplies
+detailed_placement
+insert_macro_diodes macro_diode_repair_placed "diodes after legalization" 1 2
 connect_supplies
 detailed_placement
 

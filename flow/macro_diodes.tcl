@@ -13,8 +13,9 @@
 # are routed so that the short wire to the pin joins it on the lowest
 # layers.
 #
-# The procedures need flow/settings.tcl (antenna_diode, macro_halo,
-# macro_diode_reach) and a database with its cells placed.
+# The procedures need flow/settings.tcl (antenna_diode, macro_halo and the
+# macro_diode_ settings), flow/load.tcl (sort_db_objects) and a database
+# with its cells placed.
 
 # Input and output pins of the block's macros, in name order, with their
 # net; power, ground and unconnected pins left out
@@ -109,6 +110,91 @@ proc missing_macro_diodes {} {
   return $missing
 }
 
+# Rows as lists of their y, first and end x, site step and orientation
+proc diode_rows {} {
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    lassign [$row getOrigin] x0 y
+    set step [$row getSpacing]
+    lappend rows [list $y $x0 [expr {$x0 + [$row getSiteCount] * $step}] $step [$row getOrient]]
+  }
+  return $rows
+}
+
+# Sites that fixed diodes already take, or with all set those of every
+# placed standard cell, as keys "y,x" of an array in the caller, and the
+# hard blockages, under the key blockages
+proc diode_sites_taken {taken_name all} {
+  global antenna_diode
+  upvar $taken_name taken
+  set block [ord::get_db_block]
+  set step [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    if {!$all && ([[$inst getMaster] getName] ne $antenna_diode || ![$inst isFixed])} continue
+    set box [$inst getBBox]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $step} {
+      set taken([$box yMin],$x) 1
+    }
+  }
+  set taken(blockages) {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend taken(blockages) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+# The free site nearest to a diode centre (cx, cy) within four rows, as
+# the diode's lower-left corner and the row's orientation, or "" if none
+# lies within 100 um. Only fixed diodes, hard blockages and the boxes in
+# avoid take a site: the caller's detailed_placement moves the other cells
+# out of the way. The site is marked taken.
+proc free_diode_site {cx cy width height rows taken_name {avoid {}}} {
+  upvar $taken_name taken
+  set best ""
+  set best_cost 0
+  foreach row $rows {
+    lassign $row y x0 x1 step orient
+    set dy [expr {abs($y + $height / 2 - $cy)}]
+    if {$dy > 4 * $height} continue
+    set k [expr {round(($cx - $width / 2 - $x0) / double($step))}]
+    for {set d 0} {$d <= 2 * int(100000 / $step)} {incr d} {
+      set offset [expr {$d % 2 ? -($d + 1) / 2 : $d / 2}]
+      set x [expr {$x0 + ($k + $offset) * $step}]
+      set cost [expr {abs($x + $width / 2 - $cx) + $dy}]
+      if {$best ne "" && $cost >= $best_cost && $d > 1} break
+      if {$x < $x0 || $x + $width > $x1} continue
+      set free 1
+      for {set s $x} {$s < $x + $width} {incr s $step} {
+        if {[info exists taken($y,$s)]} {
+          set free 0
+          break
+        }
+      }
+      foreach box [concat $taken(blockages) $avoid] {
+        lassign $box bx0 by0 bx1 by1
+        if {$x < $bx1 && $x + $width > $bx0 && $y < $by1 && $y + $height > $by0} {
+          set free 0
+        }
+      }
+      if {$free && ($best eq "" || $cost < $best_cost)} {
+        set best [list $x $y $orient]
+        set best_cost $cost
+      }
+    }
+  }
+  if {$best ne ""} {
+    lassign $best x y
+    set step [lindex $rows 0 3]
+    for {set s $x} {$s < $x + $width} {incr s $step} {
+      set taken($y,$s) 1
+    }
+  }
+  return $best
+}
+
 # Diodes that these procedures added carry macro_diode_ in their name
 proc is_macro_diode {inst} {
   global antenna_diode
@@ -121,9 +207,13 @@ proc is_macro_diode {inst} {
 # Otherwise a new diode goes just outside the halo, across the SRAM edge
 # nearest to the pin, for an SRAM input, and at the load's pin for a load.
 # Diodes of these procedures that no pin claims then are removed, so that
-# they load no net. The caller legalizes the placement. Prints the counts
-# under the label and returns the number of pins that had no diode.
-proc insert_macro_diodes {prefix label {split 1}} {
+# they load no net. With fix 1, a new diode is fixed on the site nearest to
+# its place that no fixed diode takes, and the caller's detailed_placement
+# moves the other cells out of its way; with fix 2, on the nearest site
+# that no cell takes; with fix 0 the caller legalizes it. With split set,
+# nets over the fanout limit are split (below). Prints the counts under
+# the label and returns the number of pins that had no diode.
+proc insert_macro_diodes {prefix label {split 1} {fix 0}} {
   global antenna_diode macro_halo macro_diode_reach
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $antenna_diode]
@@ -195,8 +285,29 @@ proc insert_macro_diodes {prefix label {split 1}} {
     set y [expr {max([$core yMin], min($y, [$core yMax] - $height))}]
     set diode [odb::dbInst_create $block $master ${prefix}_$added]
     [$diode findITerm A] connect [$iterm getNet]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
+    if {$fix} {
+      if {![info exists rows]} {
+        set rows [diode_rows]
+        diode_sites_taken taken [expr {$fix == 2}]
+      }
+      # A load keeps its own place: its diode goes beside it
+      set avoid {}
+      if {$kind eq "load"} {
+        set box [[$iterm getInst] getBBox]
+        set avoid [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      }
+      set site [free_diode_site [expr {$x + $width / 2}] [expr {$y + $height / 2}] $width $height $rows taken $avoid]
+      if {$site eq ""} {
+        error "$label: no free site for a diode of [iterm_label $iterm]"
+      }
+      lassign $site site_x site_y orient
+      $diode setOrient $orient
+      $diode setLocation $site_x $site_y
+      $diode setPlacementStatus FIRM
+    } else {
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+    }
     incr added
   }
 
@@ -205,10 +316,49 @@ proc insert_macro_diodes {prefix label {split 1}} {
   }
   puts "$label: [llength $lacking] SRAM pins and loads without a diode of their own;\
     $moved diodes moved to their new net, $added added, [llength $spares] left over and removed"
+  remove_unloaded_buffers $label
   if {$split} {
     split_macro_diode_nets $prefix $label
   }
   return [llength $lacking]
+}
+
+# A repair can give a buffer nothing but diodes to drive. Once they have
+# followed their pins, such a buffer drives nothing, and its net's old
+# route guides would stop the detailed router: it is removed, and so is a
+# buffer that drove only removed ones.
+proc remove_unloaded_buffers {label} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [sort_db_objects [$block getInsts]] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master] || [$inst isDoNotTouch]} continue
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          set output [$iterm getNet]
+        }
+      }
+      if {$output eq "" || $output eq "NULL"} continue
+      if {[llength [$output getBTerms]]} continue
+      set loaded 0
+      foreach iterm [$output getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} {
+          set loaded 1
+          break
+        }
+      }
+      if {$loaded} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set found 1
+    }
+  }
+  puts "$label: $removed buffers left without a load and removed"
 }
 
 # A diode counts against its driver's fanout limit. After a repair has

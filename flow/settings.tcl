@@ -374,8 +374,8 @@ set route_hold_margin     0.08
 set antenna_diode  sg13g2_antennanp
 set antenna_margin 10
 
-# Every SRAM input and every gate that an SRAM drives has a diode on its
-# net within this distance of its pin (um, flow/macro_diodes.tcl): past
+# Every SRAM input and every gate that an SRAM drives has a diode of its
+# own on its net within this distance of its pin (um, flow/macro_diodes.tcl): past
 # the 10 um halo and the diode's own row, with room for the legalizer
 set macro_diode_reach 40.0
 
