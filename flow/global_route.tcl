@@ -99,6 +99,7 @@ repair_design_all -slew_margin $route_slew_margin -cap_margin $route_cap_margin 
   -max_wire_length $route_max_wire_length
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 20
+detailed_placement
 
 # Repair can put an SRAM pin or load on a new net and leave its diode on
 # the old one, or with another group of loads: the diode follows its pin,

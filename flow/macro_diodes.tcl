@@ -241,6 +241,7 @@ proc insert_macro_diodes {prefix label {split 1} {fix 0}} {
 
   set added 0
   set moved 0
+  set unfixed 0
   foreach entry $lacking {
     lassign $entry iterm kind
     lassign [iterm_centre $iterm] x y
@@ -297,14 +298,19 @@ proc insert_macro_diodes {prefix label {split 1} {fix 0}} {
         set avoid [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
       }
       set site [free_diode_site [expr {$x + $width / 2}] [expr {$y + $height / 2}] $width $height $rows taken $avoid]
-      if {$site eq ""} {
-        error "$label: no free site for a diode of [iterm_label $iterm]"
-      }
+    } else {
+      set site ""
+    }
+    if {$site ne ""} {
       lassign $site site_x site_y orient
       $diode setOrient $orient
       $diode setLocation $site_x $site_y
       $diode setPlacementStatus FIRM
     } else {
+      # No free site within four rows, or fix 0: the caller legalizes it
+      if {$fix} {
+        incr unfixed
+      }
       $diode setLocation $x $y
       $diode setPlacementStatus PLACED
     }
@@ -315,7 +321,8 @@ proc insert_macro_diodes {prefix label {split 1} {fix 0}} {
     odb::dbInst_destroy $spare
   }
   puts "$label: [llength $lacking] SRAM pins and loads without a diode of their own;\
-    $moved diodes moved to their new net, $added added, [llength $spares] left over and removed"
+    $moved diodes moved to their new net, $added added ($unfixed without a free site near, left to\
+    legalization), [llength $spares] left over and removed"
   remove_unloaded_buffers $label
   if {$split} {
     split_macro_diode_nets $prefix $label
