@@ -123,6 +123,12 @@ Run  Record               Commit        Stage      WNS (ns)  TNS      Hold      
 44   README.rst           f3266d4 on    release    +0.055    0        +0.047    0         0      1,224,422 um2
                           run 43's      bars
                           build
+45   sram_antennas.rst    bec8ff6,      GDS (two   n/a       n/a      n/a       0         n/a    1,224,422 um2
+                          clean clone   own
+                                        checks)
+46   sram_antennas.rst    24ddeb6 on    sign-off   +0.058    0        +0.053    0         0      1,254,055 um2
+                          run 45's      (PASS)
+                          tree stage
 ===  ===================  ============  =========  ========  =======  ========  ========  =====  ==============
 
 Runs 21 and 22 were started together from one commit on one machine, and so
@@ -163,7 +169,14 @@ when 10434de rewrote the flow's new comments, and run 43 is a clean run of
 figure but a run time (runs/repeat_r41_r43.txt). Run 44 is ``signoff run --release`` at f3266d4 on
 run 43's build folder, with run 43's record committed as runs/signoff.csv.
 It printed ``SIGNOFF PASS ink_renderer: 30 passed``
-(runs/run44_release_report.txt), so f3266d4 is release 1.3. The tree-stage trials of
+(runs/run44_release_report.txt), so f3266d4 is release 1.3. Run 45 is
+``make signoff-build`` in a clean clone of bec8ff6, the release 1.3 layout,
+on which only the own checks antenna-gds and macro-diodes ran; both failed
+(runs/sram_antennas.rst). Run 46 is ``make signoff SIGNOFF_FLAGS=--record``
+at 24ddeb6 in a build folder that held run 45's stages up to the repaired
+tree, which make left as they were; it printed ``SIGNOFF PASS
+ink_renderer: 29 passed`` and ``own-checks: 1 of 11 failed``
+(runs/run46_signoff_report.txt). The tree-stage trials of
 runs/clock_tree.rst, section 8.2, are not numbered runs. Runs 21, 22 and 27 have release
 1.0's tree. Runs 23 to 26 and 28 have the leaf-driver tree of section 9 of
 the specification, and runs 23 and 24 stopped at the tree stage's check of
@@ -171,7 +184,7 @@ the constraints with four registers unclocked (runs/clock_tree.rst). Runs 27
 and 28 went as far as the repaired tree only, and give the flow's own
 figures there.
 
-Runs 5, 8 to 10, 12 to 18, 20 to 22, 25, 26, 29, 30, 34, 35, 37, 38, 41 and 43 give sign-off's figures (runs 16b, 18b, 19b and 40 only
+Runs 5, 8 to 10, 12 to 18, 20 to 22, 25, 26, 29, 30, 34, 35, 37, 38, 41, 43 and 46 give sign-off's figures (runs 16b, 18b, 19b and 40 only
 their clocks, slack and electrical checks) (TNS is the sum of the misses as
 sign-off prints it; hold is the worst of every mode and corner). Run 6 and
 7 give the flow's own figures after the clock tree. Run 8 is at the

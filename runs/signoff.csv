@@ -2,17 +2,17 @@ name,figure,value
 ink_renderer,bench_burst_from_ns,153122
 ink_renderer,bench_burst_to_ns,371665
 ink_renderer,bench_capsule_cycles,140
-ink_renderer,cell_area_um2,1.22442e+06
+ink_renderer,cell_area_um2,1.25406e+06
 ink_renderer,core_area_um2,5.50869e+06
 ink_renderer,die_area_um2,5.80954e+06
 ink_renderer,die_aspect,1.5
 ink_renderer,excepted_endpoints,22976
 ink_renderer,exceptions,18
-ink_renderer,hold_slack_ns,0.047138
+ink_renderer,hold_slack_ns,0.052935
 ink_renderer,max_delays_ns,78.62
 ink_renderer,period_ns,8.62
-ink_renderer,power_mw,54.548
-ink_renderer,setup_slack_ns,0.055368
+ink_renderer,power_mw,54.6076
+ink_renderer,setup_slack_ns,0.058042
 ink_renderer,synth_cells,64950
 ink_renderer,timed_endpoints,75411
-ink_renderer,wire_length_um,4.60076e+06
+ink_renderer,wire_length_um,4.66083e+06
