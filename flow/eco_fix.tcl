@@ -224,13 +224,17 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_di
 # Route
 # ============================================================================
 
-# An SRAM pin or load that a repair put on a new net takes its diode along
-# or gets a new one (flow/macro_diodes.tcl)
+# The new cells are legalized first, so that an SRAM load among them, such
+# as an SRAM output buffer, gets its diode beside its legal place. An SRAM
+# pin or load that a repair put on a new net takes its diode along or gets
+# a new one on a free site (flow/macro_diodes.tcl), and any buffer that a
+# split adds is legalized with the other new cells.
+puts "eco fix: [place_changed_cells $before_insts] new cells"
 source [file join [file dirname [info script]] macro_diodes.tcl]
 insert_macro_diodes eco_fix_macro_diode "eco fix diodes" 1 2
+puts "eco fix: [place_changed_cells $before_insts] new cells after the diodes"
 
 # Only the nets that changed lose their wires and are routed again
-puts "eco fix: [place_changed_cells $before_insts] new cells"
 filler_placement $fill_cells
 connect_supplies
 check_placement -verbose
