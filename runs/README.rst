@@ -129,6 +129,10 @@ Run  Record               Commit        Stage      WNS (ns)  TNS      Hold      
 46   sram_antennas.rst    24ddeb6 on    sign-off   +0.058    0        +0.053    0         0      1,254,055 um2
                           run 45's      (PASS)
                           tree stage
+47   sram_antennas.rst    810da17 on    sign-off   +0.021    0        +0.053    0         0      1,254,055 um2
+                          run 46's      (PASS)
+                          build, from
+                          ECO fix
 ===  ===================  ============  =========  ========  =======  ========  ========  =====  ==============
 
 Runs 21 and 22 were started together from one commit on one machine, and so
@@ -176,7 +180,10 @@ on which only the own checks antenna-gds and macro-diodes ran; both failed
 at 24ddeb6 in a build folder that held run 45's stages up to the repaired
 tree, which make left as they were; it printed ``SIGNOFF PASS
 ink_renderer: 29 passed`` and ``own-checks: 1 of 11 failed``
-(runs/run46_signoff_report.txt). The tree-stage trials of
+(runs/run46_signoff_report.txt). Run 47 is the same at 810da17 in run 46's
+build folder, rebuilt from the ECO fix stage on; it printed ``SIGNOFF PASS
+ink_renderer: 29 passed`` and ``own-checks: 0 of 11 failed``
+(runs/run47_signoff_report.txt). The tree-stage trials of
 runs/clock_tree.rst, section 8.2, are not numbered runs. Runs 21, 22 and 27 have release
 1.0's tree. Runs 23 to 26 and 28 have the leaf-driver tree of section 9 of
 the specification, and runs 23 and 24 stopped at the tree stage's check of
@@ -184,7 +191,7 @@ the constraints with four registers unclocked (runs/clock_tree.rst). Runs 27
 and 28 went as far as the repaired tree only, and give the flow's own
 figures there.
 
-Runs 5, 8 to 10, 12 to 18, 20 to 22, 25, 26, 29, 30, 34, 35, 37, 38, 41, 43 and 46 give sign-off's figures (runs 16b, 18b, 19b and 40 only
+Runs 5, 8 to 10, 12 to 18, 20 to 22, 25, 26, 29, 30, 34, 35, 37, 38, 41, 43, 46 and 47 give sign-off's figures (runs 16b, 18b, 19b and 40 only
 their clocks, slack and electrical checks) (TNS is the sum of the misses as
 sign-off prints it; hold is the worst of every mode and corner). Run 6 and
 7 give the flow's own figures after the clock tree. Run 8 is at the

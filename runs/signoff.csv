@@ -11,8 +11,8 @@ ink_renderer,exceptions,18
 ink_renderer,hold_slack_ns,0.052935
 ink_renderer,max_delays_ns,78.62
 ink_renderer,period_ns,8.62
-ink_renderer,power_mw,54.6076
-ink_renderer,setup_slack_ns,0.058042
+ink_renderer,power_mw,54.6075
+ink_renderer,setup_slack_ns,0.021466
 ink_renderer,synth_cells,64950
 ink_renderer,timed_endpoints,75411
-ink_renderer,wire_length_um,4.66083e+06
+ink_renderer,wire_length_um,4.66076e+06

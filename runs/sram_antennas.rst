@@ -1,5 +1,5 @@
 .. ============================================================================
-.. sram_antennas.rst : antenna diodes at the SRAMs, runs 45 and 46
+.. sram_antennas.rst : antenna diodes at the SRAMs, runs 45 to 47
 .. ============================================================================
 
 =======================
@@ -126,11 +126,23 @@ own figures (global route, ECO) are the only ones read on it, since it had
 no sign-off run. That run 45 equals run 43 stage for stage was not
 compared.
 
-The one pin that macro-diodes finds without its diode is the input of
-eco_fix_sram_output_buffer_036101, which the ECO fix stage put on
+In run 46 the one pin that macro-diodes found without its diode was the
+input of eco_fix_sram_output_buffer_036101, which the ECO fix stage put on
 g_bank[3].u_phase's DOUT[7]. The stage fixed the buffer's diode at the
 buffer's place before it legalized the buffer, and legalization moved the
-buffer 80 um from the SRAM pin, so the diode is 130.4 um from it. The GDS
-check finds nothing on that net. It stays open: the stage would need to
-legalize the new cells before it places their diodes, as the global-route
-stage does, and a new run.
+buffer 80 um from the SRAM pin, so the diode was 130.4 um from it. The GDS
+check found nothing on that net.
+
+5 Run 47
+========
+
+810da17 makes the ECO fix stage legalize its new cells before it places
+their diodes. Run 47 is ``make signoff SIGNOFF_FLAGS=--record`` at 810da17
+in run 46's build folder, which make rebuilt from the ECO fix stage on
+(runs/run47_signoff_report.txt). The stage again gave four new SRAM loads
+a diode each, now beside their legal places, and macro-diodes passes with
+all 4,678 pins. Sign-off printed ``SIGNOFF PASS ink_renderer: 29 passed``;
+the worst slow setup slack fell from +0.058 to +0.021 ns, on the path
+from g_pair[3].u_merge.release_slot[1] to g_bank[3].u_overlay A_DIN[54],
+the end of the long rebuffer chain that the README lists; hold, power
+(54.61 mW), cells and area are as in run 46. antenna-gds on run 47's GDS lists the same flop at 200.2 on Metal4 and nothing else.

@@ -10,39 +10,38 @@ full scan, memory BIST and a JTAG TAP.
 
 ![Routed layout](runs/routed_r46_small.png)
 
-The picture shows the routed layout of main (2,952 x 1,968 um), as built by run 46: the two
-bank columns with a merge and scan channel in each pair, the lanes and span issue in the middle strip, the
-defer bank and waveform tables in the south band, the Metal5 and TopMetal1 grid, and the PLL keep-out at the
-north-east corner, which holds no cell and no shape.
+The picture shows the routed layout of main (2,952 x 1,968 um), as built by run 46 (run 47's picture, made by
+the same script, is the same file): the two bank columns with a merge and scan channel in each pair, the lanes
+and span issue in the middle strip, the defer bank and waveform tables in the south band, the Metal5 and
+TopMetal1 grid, and the PLL keep-out at the north-east corner, which holds no cell and no shape.
 
 ## Status
 
-Main is **signed off by the sign-off command but not released**: one own check misses by one pin. Its RTL is that of 3e4405e and its flow that of 24ddeb6. Run 46, `make signoff
-SIGNOFF_FLAGS=--record` (THREADS defaulting to 8) in the checkout at 24ddeb6, whose build folder held run
-45's stage results up to the repaired tree (run 45 is a clean clone of bec8ff6 with an empty build folder,
-and those stages' inputs are unchanged, so make rebuilt none of them), printed `SIGNOFF PASS ink_renderer: 29
-passed; not applicable: frozen, rebuilt, levels, faults, record` and `own-checks: 1 of 11 failed`, and `make
-handoff` read back 13 of 13 views (`runs/run46_signoff_report.txt`). The worst setup slack is +0.058 ns at the
-slow corner and the worst hold slack +0.053 ns at the fast corner. The commits after 24ddeb6 change
-documents, records and the layout picture only. No `signoff run --release` was made on
-run 46, so the last release is still 1.3, commit f3266d4 (runs 43 and 44).
+Main is **signed off by the sign-off command but not released**. Its RTL is that of 3e4405e and its flow
+that of 810da17. Run 47, `make signoff SIGNOFF_FLAGS=--record` (THREADS defaulting to 8) at 810da17 in run
+46's build folder, which make rebuilt from the ECO fix stage on, printed `SIGNOFF PASS ink_renderer: 29
+passed; not applicable: frozen, rebuilt, levels, faults, record` and `own-checks: 0 of 11 failed`,
+and `make handoff` read back 13 of 13 views (`runs/run47_signoff_report.txt`). Run 46 at 24ddeb6 had built
+every stage from global route on that build folder, whose stages up to the repaired tree are run 45's (a
+clean clone of bec8ff6 with an empty build folder; make rebuilt none of them, since their inputs are
+unchanged). The worst setup slack is +0.021 ns at the slow corner and the worst hold slack +0.053 ns at the
+fast corner. The commits after 810da17 change documents and records only. No `signoff run --release` was
+made, so the last release is still 1.3, commit f3266d4 (runs 43 and 44).
 
 Main puts an antenna diode of its own beside every SRAM input and every gate that an SRAM output drives
 (`flow/macro_diodes.tcl`, `runs/sram_antennas.rst`). On release 1.3's layout (run 45) the own check
 antenna-gds, a stricter copy of the kit's antenna deck on the GDS with the SRAMs' own metal and gates, finds
 three gates inside SRAMs over the cumulative ratio of 200 on Metal3 (260.7, 259.4 and 229.5), which
-check_antennas and sign-off's antenna check pass. On run 46's GDS it finds no gate over 220 and none inside an
-SRAM over 200; one flop's gate, in g_pair[3].u_slice.rsp_defer_clear[10], stands at 200.2 on Metal4.
+check_antennas and sign-off's antenna check pass. On run 47's GDS it finds no gate over 220 and none inside an
+SRAM over 200; one flop's gate, in g_pair[3].u_slice.rsp_defer_clear[10], stands at 200.2 on Metal4. The own
+check macro-diodes finds every one of the 4,678 SRAM inputs and SRAM loads with a diode of its own within 40
+um.
 
-The own check that misses is macro-diodes: the input of eco_fix_sram_output_buffer_036101, a buffer that
-the ECO fix stage put on g_bank[3].u_phase's DOUT[7], has its diode 130.4 um away, against the flow's 40 um.
-The stage fixes a new load's diode before it legalizes the load, and legalization moved that buffer 80 um
-from its SRAM pin. The GDS check passes on that net. The own targets are met: the core_clk
-register arrival spread at slow is 0.516 ns against 0.6, the clock tree and gates draw 13.77 mW at the
-fast-ink burst against 14, and the block draws 54.61 mW against 55. The specification's rule
-`bist_total_power` still stands in `tb/pending`: the BIST run draws 56.87 mW, more than the burst's 54.61 mW.
-IR drop and current density under BIST pass. No ECO script or metal patch exists besides the flow's own ECO
-stages.
+The own targets are met: the core_clk register arrival spread at slow is 0.516 ns against 0.6, the clock tree
+and gates draw 13.77 mW at the fast-ink burst against 14, and the block draws 54.61 mW against 55. The
+specification's rule `bist_total_power` still stands in `tb/pending`: the BIST run draws 56.87 mW, more than
+the burst's 54.61 mW. IR drop and current density under BIST pass. No ECO script or metal patch exists besides
+the flow's own ECO stages.
 
 Two other clock trees are kept as flow variants. `flow/overrides/gate_trees.tcl` is release 1.0's tree, last
 signed off by run 21 at 0e8c681 and built as a variant up to the repaired tree by run 31 at 37e4d60.
@@ -72,13 +71,13 @@ floorplan check (`scripts/check_floorplan.tcl`).
 
 ## Targets and results
 
-The table compares the specification's targets with main. The figures were read on run 46 (`make signoff
-SIGNOFF_FLAGS=--record` and `make handoff` at 24ddeb6, see Status). A figure that another run or check made
+The table compares the specification's targets with main. The figures were read on run 47 (`make signoff
+SIGNOFF_FLAGS=--record` and `make handoff` at 810da17, see Status). A figure that another run or check made
 names it.
 
-| Target | Specification | Main (run 46) |
+| Target | Specification | Main (run 47) |
 |---|---|---|
-| core_clk setup, slow corner, func and mbist, OCV 5%, uncertainty 0.25 ns | 8.62 ns | +0.058 ns |
+| core_clk setup, slow corner, func and mbist, OCV 5%, uncertainty 0.25 ns | 8.62 ns | +0.021 ns |
 | core_clk setup, typical and fast | 8.62 ns | +2.609, +3.097 ns |
 | shift mode setup, slow / typical / fast | 50 ns | +11.54 / +16.97 / +20.04 ns |
 | Hold, func and mbist, slow / typical / fast | 0.05 ns uncertainty | +0.220 / +0.114 / +0.053 ns |
@@ -112,11 +111,11 @@ names it.
 | TAP and memory BIST on the routed netlist | IDCODE, BYPASS, status, BIST pass and stuck-at fail | 90 of 90 checks |
 | Antenna, slew, capacitance, fanout | none | 0, 0, 0, 0 |
 | Antenna on the GDS with the SRAMs' metal and gates (own check antenna-gds) | cumulative ratio 200 (220 may stand) | no gate over 220, none in an SRAM over 200; one flop gate at 200.2 on Metal4 |
-| A diode of its own within 40 um of each SRAM input and SRAM load (own check macro-diodes) | every pin | 4,677 of 4,678; one ECO fix buffer's diode 130.4 um away, open |
+| A diode of its own within 40 um of each SRAM input and SRAM load (own check macro-diodes) | every pin | 4,678 of 4,678 |
 | Global route overflow, router violations | 0 | 0, 0 |
 | DRC, LVS | clean | 0 markers, LVS clean |
 | Hand-off views read back | every view | 13 of 13 |
-| Release bars (`signoff run --release`) | nothing open | not run on run 46 (release 1.3: `SIGNOFF PASS ink_renderer: 30 passed`, run 44) |
+| Release bars (`signoff run --release`) | nothing open | not run on run 47 (release 1.3: `SIGNOFF PASS ink_renderer: 30 passed`, run 44) |
 | Repeat of a clean run | identical | not repeated for main; release 1.3: run 43 (10434de) equal to run 41 at every stage and in 115 of 116 sign-off figures |
 
 ## Known weaknesses
@@ -163,14 +162,14 @@ names it.
   rechecks the slew pins on routed parasitics.
 - A repair after the router's own antenna diodes at global route stopped with EST-0104 even after a new
   global route, so their load is repaired in the ECO. The SRAM diodes come before that repair.
-- The ECO fix stage fixes the diode of a new SRAM load (the input of an SRAM output buffer) before it
-  legalizes the load, so legalization can move the load away from its diode: in run 46 one buffer moved
-  80 um and left its diode 130.4 um away, and macro-diodes fails on it. Legalizing the new cells before the
-  diodes are placed, as the global-route stage does, would cure it; it was not made, since it needs a new run.
-- The SRAM diodes add 1.1 fF each to their nets (one for each of 4,678 SRAM pins and loads in run 46), and
+- The ECO stage (`flow/eco.tcl`) places the diodes of its new SRAM loads before it legalizes them, so
+  legalization can move a load away from its diode; in run 46 that left one ECO fix buffer's diode 130.4 um
+  away, and the ECO fix stage now legalizes first. The ECO stage added no diode in runs 46 and 47 (12 moved
+  with their pins), and macro-diodes would show such a miss.
+- The SRAM diodes add 1.1 fF each to their nets (one for each of 4,678 SRAM pins and loads in run 47), and
   where they lift a net over the fanout limit its loads go behind sg13g2_buf_4 split buffers (96 at global
-  route in run 46), one more stage on those nets, mostly the BIST broadcast nets. The register clock spread
-  grew as above.
+  route in runs 46 and 47), one more stage on those nets, mostly the BIST broadcast nets. The register clock
+  spread grew as above.
 - antenna-gds edits the kit's antenna deck at run time by three substitutions, and fails if one of them does
   not take. It names a gate inside an SRAM by the SRAM and its place only: the gates inside a macro are not
   traced to its pins. A cumulative ratio up to 220 against 200 stands, as the report that asked for the
@@ -237,8 +236,8 @@ It runs the model's self-test, `signoff run signoff/ink_renderer.toml --only
 lock,design,bench,coverage,mutants`, the flow through detailed placement (with the chains stitched), the
 floorplan and scan target check, `signoff run --early` on the placed database, and the GDS antenna check on
 its three-gate case (`ci-antenna-case`), and ends with a count of passed and failed checks. A run of
-`.ci/run` in a clean clone of {CICOMMIT} with HOME unset and CI_THREADS=4 ended `ci: 6 passed, 0 failed` in
-{CISECONDS} s. Other targets:
+`.ci/run` in a clean clone of abdcfe6 with HOME unset and CI_THREADS=4 ended `ci: 6 passed, 0 failed` in
+515 s; the later commits change the ECO fix stage, which CI does not run, and documents. Other targets:
 
 | Target | Does |
 |---|---|
