@@ -124,8 +124,8 @@ names it.
   the ECO stage, by whole branches. Within a branch nothing is balanced after routing: in run 41 the latest
   subtree, the free registers under clock_free_head_channel_0_2, arrives up to 0.21 ns after its branch's
   mean. The ECO balances the branches towards the latest with delay cells, which lengthens the mean register
-  arrival (3.375 ns at slow in runs 46 and 47), and the nets those cells touch are judged without parasitics until the
-  ECO routes them (`runs/clock_tree.rst`, section 9).
+  arrival (3.375 ns at slow in runs 46 and 47), and the nets those cells touch are judged without parasitics
+  until the ECO routes them (`runs/clock_tree.rst`, section 9).
 - The scan unit bench's random tests land no rise on an ended pixel, so only its `last_phase` test and the
   locked bench's phase-15 sweep check rule F3 (specification, section 5.4). The Murphi models do not contain
   F3, and their Settle property does not tell a late start from one in time.
@@ -136,8 +136,8 @@ names it.
   The cut-spacing check reads the signal nets of the final DEF only, so a signal cut beside a supply via
   array is held apart by the router's rule alone.
 - With the gated subtrees the BIST run draws more than the burst, so bist-power's total-power rule is unmet
-  (56.87 against 54.61 mW in runs 46 and 47, printed OPEN on the `tb/pending` row `bist_total_power`), though IR
-  drop and current density under BIST pass. The burst is then not the peak case that the grid is judged at.
+  (56.87 against 54.61 mW in runs 46 and 47, printed OPEN on the `tb/pending` row `bist_total_power`), though
+  IR drop and current density under BIST pass. The burst is then not the peak case that the grid is judged at.
 - A clock pin over 0.12 ns at the tree stage has its driver sized up or split (section 9.2 of the
   specification), and a pin buffer is left only where that fails. On the routed layout one channel 2 tree
   net gives two gate clock pins a pin buffer in the ECO, since its driver is already an sg13g2_buf_16 and
