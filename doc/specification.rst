@@ -970,8 +970,8 @@ run draws 31.46 mW of SRAM power and the burst 10.35 mW (3.04 times, run
 instead: static IR drop at most 1.6% at its own power, DC current density
 at most 70% of the LEF limit, and total power no more than the burst's.
 The last of these is unmet by both new trees, whose cheaper clock network
-lowers the burst more than the BIST run (56.29 against 54.42 mW with the
-gated subtrees, run 38), and stands open. Release 1.0's tree meets it.
+lowers the burst more than the BIST run, and stands open. Release 1.0's
+tree meets it.
 
 A start is accepted only while bist_allowed holds (window disabled, ink
 pipeline idle, no window clear and no table write in progress) and no run is

@@ -163,8 +163,7 @@ names it.
 - A repair after the router's own antenna diodes at global route stopped with EST-0104 even after a new
   global route, so their load is repaired in the ECO. The SRAM diodes come before that repair.
 - The ECO stage (`flow/eco.tcl`) places the diodes of its new SRAM loads before it legalizes them, so
-  legalization can move a load away from its diode; in run 46 that left one ECO fix buffer's diode 130.4 um
-  away, and the ECO fix stage now legalizes first. The ECO stage added no diode in runs 46 and 47 (12 moved
+  legalization can move a load away from its diode. The ECO stage added no diode in runs 46 and 47 (12 moved
   with their pins), and macro-diodes would show such a miss.
 - The SRAM diodes add 1.1 fF each to their nets (one for each of 4,678 SRAM pins and loads in run 47), and
   where they lift a net over the fanout limit its loads go behind sg13g2_buf_4 split buffers (96 at global
@@ -172,9 +171,9 @@ names it.
   spread grew as above.
 - antenna-gds edits the kit's antenna deck at run time by three substitutions, and fails if one of them does
   not take. It names a gate inside an SRAM by the SRAM and its place only: the gates inside a macro are not
-  traced to its pins. A cumulative ratio up to 220 against 200 stands, as the report that asked for the
-  check allows. It takes about 20 minutes and runs in `make signoff`, not in CI, which runs it on the
-  three-gate case of `tests/cases/own/antenna_gates.py` only. The kit's own antenna deck is not run.
+  traced to its pins. A cumulative ratio up to 220 against 200 stands (specification, section 8.2). It takes
+  about 20 minutes and runs in `make signoff`, not in CI, which runs it on the three-gate case of
+  `tests/cases/own/antenna_gates.py` only. The kit's own antenna deck is not run.
 - The SPEF carries the time of writing in its *DATE line and the GDS in its BGNLIB and BGNSTR records, so
   two builds' files differ in those bytes, and a rerun extraction makes the next stage run again with the
   same result. `runs/compare_builds.py` leaves those bytes out.
